@@ -30,7 +30,7 @@ The core minimum covers the two-flop synchronizer, three registered distribution
 
 **Core reset alone.** Within 4 ``clk`` cycles after ``rst_n`` falls, ``s_vox_tready``, ``m_feat_tvalid`` and ``m_geo_tvalid`` are low, and they stay low while ``rst_n`` is low. Tiles in flight are discarded without a ``tlast``. All registers return to their reset values. After ``rst_n`` rises, ``s_vox_tready`` rises within 16 ``clk`` cycles, and the first voxel presented starts a new tile with arrival index 0. A register request that is pending or raised during a core reset waits and is performed after the reset. If the core is reset while the register port is waiting for the end of an acknowledged access, the core can perform that same access once more after the reset; because every write is idempotent and no read has a side effect, the registers end in the same state.
 
-**Register port reset alone.** While ``csr_rst_n`` is low, ``csr_ack`` is low and ``csr_req`` is ignored. An access in flight when ``csr_rst_n`` falls may or may not be performed, exactly once at most. The stream ports and the core registers are not affected. After ``csr_rst_n`` rises, the next request is performed normally.
+**Register port reset alone.** From the first ``csr_clk`` edge after ``csr_rst_n`` falls until it rises, ``csr_ack`` is low and ``csr_req`` is ignored. An access in flight when ``csr_rst_n`` falls may or may not be performed, exactly once at most. The stream ports and the core registers are not affected. After ``csr_rst_n`` rises, the next request is performed normally.
 
 **Both resets together.** The outcome is that of the core reset and the register port reset, each as above.
 
@@ -61,7 +61,7 @@ A tile is the sequence of voxels up to and including the one with ``s_vox_tlast`
 Pooling
 -------
 
-The kept voxels are sorted by code, and the sort is stable. A voxel whose code equals that of the voxel before it in sorted order is a duplicate and is dropped, so the earliest arrival of each code is kept. Level 0 is the list of kept voxels in code order. For level L from 1 to LEVELS (4 in this revision), a level-L parent is a run of level L-1 entries whose codes agree after a right shift by 3L. Each parent has one to eight children, and parents appear in code order.
+The kept voxels are sorted by code, and the sort is stable. A voxel whose code equals that of the voxel before it in sorted order is a duplicate and is dropped, so the earliest arrival of each code is kept. Level 0 is the list of kept voxels in code order. For level L from 1 to LEVELS (4 in this revision), a level-L parent is a run of level L-1 entries whose voxel codes agree after a right shift by 3L. Each parent has one to eight children, and parents appear in code order.
 
 For every parent the block emits one table entry on ``m_geo`` and one feature vector on ``m_feat``.
 
@@ -137,7 +137,7 @@ All register port signals are timed to ``csr_clk``. An access is a four-phase ha
 3. You lower ``csr_req``. The address and data may change from this point on.
 4. The block lowers ``csr_ack`` after it has seen ``csr_req`` low. ``csr_ack`` never falls while ``csr_req`` is high.
 
-An access takes about 8 ``csr_clk`` cycles from ``csr_req`` to ``csr_ack``. Addresses that are not listed read 0 and ignore writes.
+An access takes 5 to 6 ``csr_clk`` cycles from ``csr_req`` to ``csr_ack``. Addresses that are not listed read 0 and ignore writes.
 
 Registers
 ---------
@@ -177,6 +177,14 @@ Both stream sinks stall                                     Each output holds it
 ``m_feat_tready`` held low across a tile end                No parent of the next tile leaves before the ``tlast`` of this one. The next tile's voxels are taken in only while a feature buffer is free.
 A tile of more than 512 voxels                              Voxels 512 and later are accepted, dropped and counted in DROP_COUNT.
 ==========================================================  ==============================================================
+
+Revision B1
+-----------
+
+B1 is a metal-only respin of A0 and differs at the ports in two ways only.
+
+* The level-1 mean rounds toward zero (s/n with the fraction dropped). Levels 2 and up still round to nearest with ties away from zero.
+* STATUS bit 8 is OVERSIZE. It is set when a voxel is dropped for an arrival index of 512 or more and stays set until you write 1 to it. A drop in the same cycle as the clearing write leaves the bit set. Writing 0 has no effect, and a core reset clears it.
 
 Scan
 ----

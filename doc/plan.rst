@@ -36,13 +36,15 @@ Total                     2,120                  the tile period when the segmen
 
 After pass 3, key buffer A is free and geometry returns a load credit to the input stage, which starts the next tile. The segmenter reads B in order while the next tile loads, and pass 1 of the next tile waits until the segmenter has released B.
 
-The scatter unit reads, increments and writes back one bucket pointer per key. The pointer path is split into a table read stage from a registered digit and an increment stage with a one-deep same-bucket bypass, so the loop that closes in one cycle is a 10-bit increment and a 2:1 select. The histogram counters use the same structure.
+The scatter unit reads, increments and writes back one bucket pointer per key. The pointer path is split into a table read stage from a registered digit and an increment stage with a one-deep same-bucket bypass, so the loop that closes in one cycle is a 9-bit increment and a 2:1 select. Pointers and counters count modulo 512, which is exact, because a bucket that holds all 512 keys leaves every other bucket empty. The histogram counters use the same structure.
 
-The segmenter compares key i with keys i-1 and i+1 in sorted order. Key i is dropped when its code equals that of key i-1. Key i, dropped or not, ends a run at level L when ``code >> 3L`` differs for key i+1 or when key i is the last key of the tile. For each parent the segmenter writes the occupancy byte, the first-child pointer and the parent code into that level's table, and for each key it pushes one command into the command queue: the arrival index, the gather buffer, the run-end bits of every level, the drop flag, the tile end and the tile's POOL_MODE bits. The queue holds 128 commands, so the segmenter releases B after about 520 cycles even when the slices are held up by dense parent runs. After the tile, the drain unit sends the level tables on ``m_geo``, level 1 first. The segmenter of the next tile starts only after this drain has ended, so no table entry is overwritten before it is sent.
+The segmenter compares key i with keys i-1 and i+1 in sorted order. Key i is dropped when its code equals that of key i-1. Key i, dropped or not, ends a run at level L when ``code >> 3L`` differs for key i+1 or when key i is the last key of the tile. For each parent the segmenter writes the occupancy byte, the first-child pointer and the parent code into that level's table, and for each key it pushes one command into the command queue: the arrival index, the gather buffer, the run-end bits of every level, the drop flag, the tile end and the tile's POOL_MODE bits. The queue holds 256 commands, so the segmenter releases B within its window even when the slices are held up by dense parent runs. After the tile, the drain unit sends the level tables on ``m_geo``, level 1 first. The segmenter of the next tile starts only after the drain has read the last table entry, so no table entry is overwritten before it is sent.
 
 The first command of a tile leaves the command queue only after every slice has sent the last parent of the previous tile. The level merge therefore never holds parents of two tiles, and ``m_feat_tlast`` separates tiles exactly.
 
-Each slice reads its gather buffer at the arrival index and feeds a cascade of streaming reducers, one stage per level with eight channel lanes. A lane keeps the running maximum and the 11-bit signed sum of at most eight children. A dropped key adds no child but still closes the runs that its command ends. At a run end the lane emits the maximum or the rounded mean, chosen per level by the tile's POOL_MODE bit. The result of level L is a child of level L+1. Each level has a result queue, and the level merge sends one parent per cycle. All four slices receive the same commands through pipelines of equal depth and the same parent credits, so they run in lockstep and send their parents in the same order.
+Each slice reads its gather buffer at the arrival index and feeds a cascade of streaming reducers, one stage per level with eight channel lanes. A lane keeps the running maximum and the 11-bit signed sum of at most eight children. A dropped key adds no child but still closes the runs that its command ends. At a run end the lane emits the maximum or the rounded mean, chosen per level by the tile's POOL_MODE bit. The result of level L is a child of level L+1.
+
+The multiply, round and sign path of the mean is shared by the four levels, one unit per channel, because a private unit in every level lane would nearly double the slice. Level L closes its runs 4(L-1) cycles after level 1 in the cascade, so a command books the cycles in which each level that it closes will use the shared unit, and it is issued only when all of them are free. Only one level closes in any cycle, and the booking costs a few cycles on the densest tiles. Each level has a result queue of 8 entries, and the level merge sends one parent per cycle, taking the lowest level that has a result ready. All four slices receive the same commands through pipelines of equal depth and the same parent credits, so they run in lockstep and send their parents in the same order.
 
 Rounded mean
 ------------
@@ -53,7 +55,7 @@ The mean of n children (1 to 8) with sum s is computed from the magnitude of s a
 * q = (p >> 14) + r, where the rounding term r is bit 13 of p
 * the mean is q with the sign of s
 
-This is exact for rounding to nearest with ties away from zero. With r forced to 0 it is exact for rounding toward zero, which the B1 respin needs at level 1. The reference model checks both roundings over every sum and count. In every level-1 lane r is held in its own flip-flop, ``round_up_q``, so that B1 can change it alone.
+This is exact for rounding to nearest with ties away from zero. With r forced to 0 it is exact for rounding toward zero, which the B1 respin needs at level 1. The reference model checks both roundings over every sum and count. In every channel's mean unit, r of a level-1 result is held in its own flip-flop, ``round_up_q``, and r of the higher levels in another, so that B1 can change level 1 alone.
 
 Partition interfaces
 --------------------
@@ -120,7 +122,7 @@ The top passes commands and fills through BCAST_STAGES (3) registers to every sl
 Output merge
 ------------
 
-``m_feat_tready`` is used directly, without a register, only by the output register slice: each lane's 64 data flops and the shared valid, level and last flops load when the beat is taken or the output is empty. The skid register behind them and everything further in see a registered ready. The ready pin stands at the centre of the north edge above geometry, each lane's data pins at the end of its slice nearest the centre, and each lane's data flops between the two, so the ready net and the data paths share the distance. Each lane has a FIFO of PARENT_CREDITS entries above its slice, which returns a parent credit to the slice on every pop. ``m_geo`` leaves through a register slice with a skid buffer above geometry.
+``m_feat_tready`` is used directly, without a register, only by the output register slice: each lane's 64 data flops and the shared valid, level and last flops load when the beat is taken or the output is empty. The skid register behind them and everything further in see a registered ready. The ready pin stands on the north edge above the centre of geometry, each lane's data pins at the end of its slice nearest the centre, and each lane's data flops between the two, so the ready net and the data paths share the distance. Each lane has a FIFO of PARENT_CREDITS entries above its slice, which returns a parent credit to the slice on every pop. ``m_geo`` leaves through a register slice with a skid buffer above geometry.
 
 Register port
 -------------
@@ -144,3 +146,247 @@ Level               Macro                Count  Use
 ==================  ===================  =====  ===========================================================
 
 Every macro is single-port and is used through a wrapper (``opu_sram_256x64``, ``opu_sram_256x32``, ``opu_sram_256x34``), two of which form a 512-entry buffer (``opu_gather_buffer``, ``opu_key_buffer``, ``opu_level_table``). A read returns data in the next cycle only, and the output is undefined after a cycle without a read, so every reader registers the data in the cycle after the read. The macros have typical timing views only, so every timing figure that rests on them is an estimate.
+
+Rate and queue sizes
+--------------------
+
+The sort sets the tile period. A prefix covers 64 buckets at four a cycle (16 cycles), and a pass reads 512 keys and takes 8 more cycles to empty its pipeline (520 cycles), so a tile of 512 keys takes 512 + 3 x (16 + 520) = 2,120 cycles. Against the specification's 2,300 cycles that leaves 180 cycles, or 7.8%.
+
+The segmenter reads key buffer B while the next tile loads into A and runs its first prefix, and pass 1 of that tile needs B back. The segmenter therefore has 512 + 16 = 528 cycles before it delays the next tile, and 528 + 180 = 708 cycles before the period passes 2,300. When it never waits for the slices it needs about 520 cycles.
+
+A slice sends one parent a cycle, so a tile whose parents crowd into one part of it holds the slices up, and without a queue the segmenter would wait for them. The design review of the architecture plan worked the case of 512 keys with codes 0 to 255 followed by 4096 + 64j for j = 0 to 255:
+
+=======  ===========================  ===========================
+Level    Parents of the first 256     Parents of the last 256
+=======  ===========================  ===========================
+1        256 / 8 = 32                 256
+2        256 / 64 = 4                 256
+3        1                            256 / 8 = 32
+4        1                            256 / 64 = 4
+Total    38                           548
+=======  ===========================  ===========================
+
+The tile has 586 parents, fewer than 700, but its last 256 keys close 548 of them, about 2.1 a key. The slices need about 256 + 548 = 804 cycles for it. A segmenter held back only by the 16 command credits would end at about cycle 790, 82 cycles past its window, and the period would grow to about 2,120 + 790 - 528 = 2,382 cycles.
+
+The command queue in geometry takes up the difference. While the segmenter writes the last 256 commands at one a cycle, the slices take about 256 x 256 / 548 = 120 of them, so about 136 are waiting when the segmenter ends, within the queue's reach, and B is released after about 520 cycles.
+
+That tile is not the worst. When the parents crowd into the first part of the tile, the slices fall behind from the start. The reference model's budget search found a tile of 698 parents whose first 198 keys are each alone at level 3, spread over 57 level-4 parents, followed by 314 consecutive codes. With 128 entries its segmenter takes 833 cycles and the period reaches 2,425. The model finds that 253 entries hold the period at 2,300 for this tile with level queues of 8 entries, so the queue has 256 entries (CMD_QUEUE_DEPTH). The required depth falls as the level queues grow (217 for 16 entries), but entries in the four slices cost four times as much as entries in geometry. The testbench's sustained workload contains both tiles, and its tile period must stay at or below 2,300 cycles.
+
+The drain of a tile must end before the next tile's segmenter starts, about 2,120 - 520 = 1,600 cycles after its own segmenter ends. A tile with fewer than 700 parents drains in fewer than 700 cycles, so this rule costs a sustained tile nothing. The slices finish the review's tile about 810 cycles after its segmenter starts, long before the next tile's commands arrive, so holding a tile's first command until the slices have sent the previous tile's last parent costs nothing either.
+
+Floorplan
+---------
+
+The die is 582 x 116 um, an aspect ratio of 5.0, with the voxelizer to the south and the NPU bridge to the north. The five partitions stand in one row between a south strip and a north strip, each 5 um tall, and a west strip 12 um wide holds the register port and the clock, reset and scan entry. Channels 2 um wide carry routing only and separate the west strip and the partitions, and slice 3 ends at the east edge. The partitions span x = 14 to 582 um, centred on geometry at x = 298 um.
+
+==================  ======================  ============  ==============
+Region              x (um)                  y (um)        Size (um)
+==================  ======================  ============  ==============
+South strip         0 to 582                0 to 5        582 x 5
+West strip          0 to 12                 5 to 111      12 x 106
+North strip         0 to 582                111 to 116    582 x 5
+``u_slice0``        14 to 121.5             5 to 111      107.5 x 106
+``u_slice1``        123.5 to 231            5 to 111      107.5 x 106
+``u_geometry``      233 to 363              5 to 111      130 x 106
+``u_slice2``        365 to 472.5            5 to 111      107.5 x 106
+``u_slice3``        474.5 to 582            5 to 111      107.5 x 106
+==================  ======================  ============  ==============
+
+Across the die, 12 + 5 x 2 + 4 x 107.5 + 130 = 582 um, and from south to north, 5 + 106 + 5 = 116 um. The scripts snap every edge to the 0.27 um rows, the 0.054 um sites and the 0.048 um M5 tracks, which moves these figures by a fraction of a micron. Slices 0 and 1 are placed in R0 and slices 2 and 3 mirrored (MY), so that the parent pins of every slice lie at its end nearest the centre.
+
+Utilization
+~~~~~~~~~~~
+
+The outlines are sized for 53% utilization in a slice and 52% in geometry, counting logic cells, spares, taps, hold and repair buffers and macros against the outline. Logic cells are taken at 0.13 um² each and spares at 2.5% of the logic area. A tap (TAPCELL_ASAP7_75t_R, 0.029 um²) stands every 50 um along each row, offset by 25 um in alternate rows, and at each end of every row segment. The buffers come from about five hold buffers on each macro input (75 inputs on a 256x64 macro, 43 and 45 on the smaller ones), taken at the size of BUFx2 (0.073 um²). That count rests on the macros' typical-only timing views, so the utilization figures are estimates, and you recompute them from the first synthesis and again from the first full pass.
+
+=========================  ===============================  ===============================
+Item                       ``opu_slice`` (um²)              ``opu_geometry`` (um²)
+=========================  ===============================  ===============================
+Outline                    107.5 x 106 = 11,395             130 x 106 = 13,780
+Macros                     4 x 702.2 = 2,809                4 x 351.1 + 8 x 375.1 = 4,405
+Logic cells                23,000 x 0.13 = 2,990            18,500 x 0.13 = 2,405
+Spares at 2.5%             75                               60
+Taps                       about 1,420 cells, 41            about 2,720 cells, 79
+Hold and repair buffers    1,500 x 0.073 = 109              2,600 x 0.073 = 190
+Total                      6,024                            7,139
+Utilization (estimate)     52.9%                            51.8%
+Target                     53%                              52%
+=========================  ===============================  ===============================
+
+Macros
+~~~~~~
+
+=====================  ==============  =============  ======================  ==================
+Macro                  Size (um)       Area (um²)     Signal pins             Placed
+=====================  ==============  =============  ======================  ==================
+fakeram_256x64         16.72 x 42.0    702.2          75 in, 64 out           4 in each slice
+fakeram7_256x32        8.36 x 42.0     351.1          43 in, 32 out           4 in geometry
+fakeram7_256x34        8.93 x 42.0     375.1          45 in, 34 out           8 in geometry
+=====================  ==============  =============  ======================  ==================
+
+Every signal pin lies on the macro's left edge on M4, and the macro's power stripes cross it on M4. The macros block M1 to M4, so partition wires pass over a macro only north to south on M5, and east to west they go around it through the rows.
+
+Each macro stands flush with a partition edge, because short rows beside a macro get no taps, and faces its pin edge toward the logic that uses it. Its back lies against the partition edge or against the back of another macro. In R0 the pins face west, and mirrored about the y axis (MY) they face east. Both orientations keep the M4 power stripes horizontal, so the partition's M5 straps cross them. Two macros stacked one above the other form one 512-entry buffer 84 um tall. Positions below are from each partition's south-west corner.
+
+=================================  ==========================  ======  =========
+``opu_slice``                      Position (um)               Orient  Pins face
+=================================  ==========================  ======  =========
+Gather buffer 0, banks 0 and 1     x = 0, y = 0 and 42         MY      east
+Gather buffer 1, banks 0 and 1     x = 90.78, y = 0 and 42     R0      west
+=================================  ==========================  ======  =========
+
+The slice's macros stand on its south edge. Features and commands enter from the south, so level 1 and the gather reads fill the 74 um between the stacks near that edge, and the higher levels, the level queues and the level merge lie in the 22 um band above the stacks, next to the north edge where parents leave.
+
+=================================  ==========================  ======  =========
+``opu_geometry``                   Position (um)               Orient  Pins face
+=================================  ==========================  ======  =========
+Key buffer A                       x = 0, y = 0 and 42         MY      east
+Level table 1                      x = 43.4, y = 0 and 42      R0      west
+Level table 2                      x = 52.3, y = 0 and 42      MY      east
+Level table 3                      x = 81.2, y = 0 and 42      R0      west
+Level table 4                      x = 90.2, y = 0 and 42      MY      east
+Key buffer B                       x = 121.64, y = 0 and 42    R0      west
+=================================  ==========================  ======  =========
+
+Geometry's macros also stand on its south edge, which leaves the same band of 22 um along the north edge. Level tables 1 and 2 form one island and tables 3 and 4 another, each with the backs of its two tables together, so a pair needs no channel between them. The sort engine fills the 35 um between A and the first island, next to A and to the key pins, and reaches B through the band. The segmenter, the command queue and the drain use the region between the islands (20 um), which tables 2 and 3 face, the region between the second island and B (22.6 um), which table 4 and B face, and the band. The queue's output register stands at the command pins in the middle of the south edge, and the drain's at the north edge, where the 40 drain signals leave.
+
+Pins
+~~~~
+
+The top's pins follow the data. They lie on M5 on the north and south edges and on M4 on the west edge, and the east edge has none.
+
+===========  ==================================================  =====================================================
+Edge         Pins                                                Position
+===========  ==================================================  =====================================================
+South        ``s_vox_tdata[64s+63:64s]``                         spread under slice s, bit 64s at the west end
+South        ``s_vox_tdata[287:256]``, ``s_vox_tvalid``,         under geometry, centred at x = 298 um
+             ``s_vox_tlast``, ``s_vox_tready``
+North        ``m_feat_tready``, ``m_feat_tvalid``,               at x = 298 um
+             ``m_feat_tuser``, ``m_feat_tlast``
+North        ``m_feat_tdata[64s+63:64s]``                        at the end of slice s nearest the centre, within
+                                                                 about 15 um of x = 121.5, 231, 365 and 474.5 um
+North        ``m_geo_*``                                         above geometry, east of the ``m_feat`` control pins
+West         ``clk``, ``rst_n``                                  at the south end, level with the south strip
+West         ``scan_en``, ``test_mode``, ``scan_in``,            above the core clock and reset
+             ``scan_out``
+West         ``csr_clk``, ``csr_rst_n``, register port           the northern half
+===========  ==================================================  =====================================================
+
+Each feature lane enters under the slice that it feeds, so its fill path runs straight north through the south strip. The code and the controls enter under geometry, where the input stage control forms keys and sends the fill controls through equal pipelines to all four slices. On the north edge, the pins follow the Output merge section. The ``m_feat_tready`` net runs at most 298 - 121.5 = 176.5 um to each side, and each lane's data flops sit between it and the lane's pins, so the ready wire and the data wire of lanes 0 and 3 add up to 176.5 um, and those of lanes 1 and 2 to 67 um.
+
+A slice has its fill, command, credit, clock, reset and scan pins at the middle of its south edge, and its parent and parent credit pins at the east end of its north edge, which the mirrored slices 2 and 3 turn toward the centre. The lane FIFO stands above those pins. Geometry has its key pins on its south edge west of the centre, its command, credit, clock, reset and scan pins at the centre of that edge, and its drain pins at the centre of its north edge.
+
+Port budgets
+------------
+
+Every output leaves from a register, and every input lands on a register at the pin except the two ready inputs, which only their output register slices use, as the Output merge section describes for ``m_feat_tready``. A budget counts from the mean clock arrival at the port registers, so the insertion delay of the tree takes nothing from it. After the 30 ps setup uncertainty, the part of the cycle left for the first register stage inside the block is as follows. The 5% late derate applies to that part. The minimum delays are 0, so each inside path must also cover the register's hold time and the 8 ps hold uncertainty.
+
+===================================================  ==========  ========  ===========  ==============================
+Ports                                                Direction   Clock     Outside      Left inside
+===================================================  ==========  ========  ===========  ==============================
+``s_vox_tdata``, ``s_vox_tvalid``, ``s_vox_tlast``   in          clk       380 ps       1,000 - 380 - 30 = 590 ps
+``m_feat_tready``, ``m_geo_tready``                  in          clk       500 ps       1,000 - 500 - 30 = 470 ps
+``s_vox_tready``                                     out         clk       500 ps       470 ps, into 5 fF
+``m_feat_t*``, ``m_geo_t*`` outputs                  out         clk       500 ps       470 ps, into 10 fF
+``csr_req``, ``csr_write``, ``csr_addr``,            in          csr_clk   2.0 ns       5.0 - 2.0 - 0.03 = 2.97 ns
+``csr_wdata``
+``csr_ack``, ``csr_rdata``                           out         csr_clk   2.0 ns       2.97 ns, into 5 fF
+===================================================  ==========  ========  ===========  ==============================
+
+Inputs are driven by BUFx4_ASAP7_75t_R. The voxel inputs need only their pin wire and the flop's setup, because the first input stage captures every cycle without an enable and stands next to its pins. The ready inputs are the tight case. ``m_feat_tready`` drives the load enable of about 260 flops (four lanes of 64 data flops and the shared valid, level and last flops) up to 176.5 um to either side of its pin, through a buffer tree of about four stages, and the enable must settle before the flops' setup within 470 ps. The outputs leave from flops next to their pins, except the lane data, whose wire to the pin shares the 176.5 um with the ready net. The register port has more than 2.9 ns for short paths inside the west strip.
+
+Partition budgets
+-----------------
+
+Every partition signal is registered on the sending side, so each crossing is one path from a register to a register, shared between the sending partition, the top's wire in a strip and the receiving partition. The budgets are derived from the top floorplan above, from the position of each strip register and the length of its wire to the partition pin. They are not yet derived, and every cell that reads pending is filled in when they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 10 14 14
+
+   * - Partition
+     - Ports
+     - Edge
+     - Input delay
+     - Output delay
+   * - ``opu_slice``
+     - ``fill_*``, ``cmd_*``, ``par_credit``, ``rst``
+     - south, north
+     - pending
+     -
+   * - ``opu_slice``
+     - ``cmd_credit``, ``par_*``
+     - south, north
+     -
+     - pending
+   * - ``opu_geometry``
+     - ``key_*``, ``cmd_credit``, ``feat_tile_done``, ``geo_ready``, ``rst``
+     - south, north
+     - pending
+     -
+   * - ``opu_geometry``
+     - ``load_credit``, ``cmd_*``, ``geo_*``
+     - south, north
+     -
+     - pending
+
+Clock tree
+----------
+
+The core clock enters at the south end of the west edge and runs east along the south strip on M6, the upper horizontal layer, to a split buffer at x = 298 um. That point lies below the centre of geometry, which is also the centre of the partition row, and not below the die centre at 291 um, because the west strip lies on one side only. From the split a symmetric trunk feeds geometry, then slices 1 and 2, then slices 0 and 3, each at the clock pin in the middle of its south edge. Each partition builds its own tree from that pin.
+
+=================  ======================  ====================  ===================
+Branch             Partition pin x (um)    From the split (um)   From ``clk`` (um)
+=================  ======================  ====================  ===================
+Spine                                      0                     298
+``u_geometry``     298                     about 3               301
+Slices 1 and 2     177.25 and 418.75       120.75                419
+Slices 0 and 3     67.75 and 528.25        230.25                528
+=================  ======================  ====================  ===================
+
+The branches of each pair are mirror images, so slices 1 and 2 see the same wire, as do slices 0 and 3, and mirroring slices 2 and 3 leaves their clock pins where they were. The tree builder pads the shorter branches with buffers until every partition pin sees the same arrival as slices 0 and 3. The top's registers take their clock from taps on the trunk whose delay is tuned to each partition's own insertion delay, so a strip register sees the same latency as the partition registers it talks to. The partitions' insertion delays include the macros' clock pins, whose views are typical only, so the tuned tap delays are estimates until sign-off timing confirms them. The flat timing script reports the latency at the registers of every partition and of the top.
+
+``csr_clk`` enters on the west edge beside the register port pins and stays in the west strip. It clocks only the ``csr_clk`` side of the register port, which is asynchronous to the core clock, so its tree is balanced only within itself.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails and M5 straps, which cross the macros' M4 stripes and serve as the partition's power pins. The top has M6 and M7 straps over the whole die, which meet the partitions' M5 straps, and its own rails and straps in the strips. Static drop adds from level to level, so the specification's 3% per rail at 0.63 V (18.9 mV) is shared as 2.0% inside each partition, from its M5 pins to its cells and macros, and 1.0% in the top, from its M7 straps down to the partition pins and its own rails.
+
+===================  ===========  ==========  ========================================  =========================
+Level                Share        Drop (mV)   Macros at SS                              Macro power
+===================  ===========  ==========  ========================================  =========================
+``opu_slice``        2.0%         12.6        4 x fakeram_256x64 at 2.5 mW              10.0 mW
+``opu_geometry``     2.0%         12.6        12 smaller macros at 1.5 mW               18.0 mW
+``opu_top``          1.0%         6.3         carries all 28 through its straps         4 x 10.0 + 18.0 = 58.0 mW
+===================  ===========  ==========  ========================================  =========================
+
+The macro power of the whole block draws about 92 mA at 0.63 V. The logic power comes from the activity of the testbench's sustained workload once a netlist exists.
+
+Spare cells
+-----------
+
+The spares are 2 to 3% of each level's cell area, and every 25 um square of a level's placement area holds at least six gates and one scan flop that is clocked and on a chain. You count the squares on a 25 um grid from the south-west corner of each outline, and in the top along each strip from its own end. A square that lies wholly under a macro has no rows and needs no spares. The smallest set, six INVx1 and one SDFHx1, is 0.63 um². The partitions use two NAND2xp33, two NOR2xp33, one AOI21xp33, one INVx1 and the SDFHx1, which is 0.71 um².
+
+==================  =====================  =========  =====================  ====================  ========================
+Level               Squares                With rows  One set a square       2 to 3% of cells      Planned
+==================  =====================  =========  =====================  ====================  ========================
+``opu_slice``       5 x 5 = 25             22         22 x 0.71 = 15.7 um²   59.8 to 89.7 um²      74.8 um², 2.5%
+``opu_geometry``    6 x 5 = 30             27         27 x 0.71 = 19.2 um²   48.1 to 72.2 um²      about 60 um², 2.5%
+``opu_top``         24 + 24 + 5 = 53       53         33.6 um²               23.4 to 35.1 um²      33.6 um², 2.9%
+==================  =====================  =========  =====================  ====================  ========================
+
+The partitions plan 2.5%, so that their cell area can grow by a quarter or shrink by a sixth before the share leaves the range. In a slice, gather buffer 1 covers the last column of squares up to y = 75 um, and in geometry key buffer B does the same, which removes three squares from each. The grid follows the slice's own outline, so the mirrored slices count alike.
+
+The top has rows only in its three strips, which keeps its squares to 53 and its spares to about 2.9% of its 1,170 um² of cells (9,000 cells). If the measured share still exceeds 3%, it stands as an open miss with its figure.
+
+The spares cluster where the B1 changes land:
+
+* In each slice, the balance above one set a square (about 59 um²) lies in the squares over the level-1 reducer lanes, in the middle of the slice near its south edge, with XOR2, AOI22 and OAI22 gates among them. Change 1 makes ``round_up_q`` of each of the eight level-1 lanes load 0 instead of bit 13 of the product.
+* In the top, the three squares of the south strip below the centre of geometry hold the input stage control, where ``voxel_overflow`` sets the new flag, and three squares of the west strip hold the register file and the read data register, where the flag is cleared and read. These six squares use two INVx1, two NAND2xp33 and two NOR2xp33 with the flop (0.69 um²), and the other 47 the smallest set, for 47 x 0.63 + 6 x 0.69 = 33.6 um². Change 2 needs one flop and about a dozen two-input gates.
+* Geometry takes no change, and its spares spread evenly at about three sets a square.
+
+Scan
+----
+
+The block has eight scan chains, as the interface document lists (Uzhhorod-OPU interface, Scan). Each partition's chains are stitched inside the partition, and the top connects them to ``scan_in`` and ``scan_out`` on the west edge through the south strip. Every chain stays in one clock domain, so no chain needs a lockup element. In shift mode both clocks run at 10 ns (100 MHz), the resets bypass their synchronizers, and every clock gate (``opu_clock_gate``) passes the clock because its test enable is high. The synchronizer stages stay plain flops and are on no chain. Every spare flop is on the chain of its level, so the B1 changes keep the scan order.

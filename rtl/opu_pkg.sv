@@ -23,7 +23,7 @@ package opu_pkg;
   localparam int CMD_CREDITS = 16;
 
   // geometry command queue between segmenter and broadcast
-  localparam int CMD_QUEUE_DEPTH = 128;
+  localparam int CMD_QUEUE_DEPTH = 256;
 
   // parent credits held by each slice, equal to the top's lane FIFO depth
   localparam int PARENT_CREDITS = 8;

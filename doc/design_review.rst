@@ -1,0 +1,99 @@
+Uzhhorod-OPU design review
+==========================
+
+The architecture plan was reviewed before design work began. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults that could be shown with a failing case were kept. The plan was then fixed, and the Uzhhorod-OPU specification and the Uzhhorod-OPU interface carry the fixes. The first table keeps the findings of the design review of the architecture plan, and the second those of a later review of the fixed plan. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+
+A high finding breaks the function or a target in ordinary operation, a medium one does so in a corner case or breaks a rule of the flow, and a low one costs margin.
+
+Review of the architecture plan
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - 512 keys with codes 0 to 255 and then 4096 + 64j for j = 0 to 255 give 586 parents, 548 of them in the second half. Held back by the slices' credits and small level queues, the segmenter keeps key buffer B until about cycle 790, and the tile period grows to about 2,380 cycles.
+     - high
+     - A command queue of 128 entries in geometry, between the segmenter and the broadcast, lets the segmenter release B after about 520 cycles.
+     - The testbench's sustained workload, which contains such tiles under 700 parents and whose tile period must stay at or below 2,300 cycles.
+   * - R2
+     - Only key buffer B was interlocked. A one-voxel tile after a full tile with 420 level-1 parents, or ``m_geo_tready`` held low after a sparse tile, lets the next segmenter write entry 0 of a level table before the drain has sent it, and the single-port macro is then read and written at once. With ``m_feat_tready`` low, tile n+2 loads into the gather buffer that queued commands of tile n still read.
+     - high
+     - The next segmenter starts only after the drain has ended. Each gather buffer stays busy until all four slices have sent the tile's last parent, and ``s_vox_tready`` stays low while the buffer to be filled is busy.
+     - Testbench runs with long stalls on ``m_geo`` and on ``m_feat`` across tile ends, a one-voxel tile after a full one, and back-to-back short tiles, all compared with the reference model.
+   * - R3
+     - The reciprocal table was to be proved for rounding to nearest only. 14-bit reciprocals rounded to nearest give 255 wrong means when truncated, all with three children (three children of 1 give 3 x 5461 = 16,383, which truncates to 0), so B1 would need a new table.
+     - high
+     - Ceiling reciprocals, ceil(2^14 / n), which are exact for both roundings, so B1 changes only the rounding term.
+     - The reference model's exhaustive check over every sum and every count from 1 to 8 for both roundings, and the B1 testbench run that checks level-1 means rounded toward zero.
+   * - R4
+     - The first outlines counted only logic cells and macros. With 3% spares, taps and about five hold buffers on each macro input, a slice reached 55.3% and geometry 54.5%, above the 53% and 52% targets.
+     - high
+     - The outlines are sized from cells, spares, taps, buffers and macros together, at 107.5 x 106 um for a slice, 130 x 106 um for geometry and 582 x 116 um for the die.
+     - The floorplan check in CI, which measures utilization as the sign-off does. The outline is recomputed from the first synthesis and from the first full pass.
+   * - R5
+     - The duplicate rule and the run-end rule disagreed. For sorted keys (0x00, index 3), (0x00, index 7) and 0x08, slices that skip the dropped key lose its run end, two level-1 parents merge and the two streams no longer pair. Applying the run end to every key instead adds an empty parent with no children.
+     - medium
+     - A key is dropped when its code equals that of the key before it. Every key, dropped or not, ends runs by comparison with the next key, and a slice closes those runs without adding a dropped key as a child.
+     - Testbench cases with a duplicate at a run end, a duplicate as the last key of a tile, a tile of two equal codes and a tile of one code throughout.
+   * - R6
+     - ``m_geo`` of a tile starts only after its segmenter ends, and that needs most of the tile's parents accepted on ``m_feat``. A sink that accepts a parent only together with its table entry deadlocks on any tile with more than a few tens of parents.
+     - medium
+     - The two outputs are independent, and ``m_feat`` must be accepted without waiting for ``m_geo``. The interface states this rule and the buffer that a pairing sink needs, the parents of a whole tile.
+     - A testbench run that holds ``m_geo_tready`` low for a whole tile while ``m_feat`` is accepted.
+   * - R7
+     - The top could not meet both spare rules. Its strips and channels met about 66 squares of 25 um, which need 41 to 48 um² of spares, while 3% of its 1,170 um² of cells is 35 um².
+     - medium
+     - The top has rows only in its three strips and the channels carry routing only, which leaves 53 squares and spares of about 2.9%. A measured share over 3% stands as an open miss with its figure.
+     - The spare density script, which reports the share and the squares of each level.
+   * - R8
+     - The cell ceilings of 46,000, 37,000 and 18,000 in the limits admit netlists of up to three times each estimate, since sign-off allows 1.5 times the ceiling.
+     - medium
+     - No change. Each ceiling is twice the level's estimate because synthesis settings alone move the count by half. The estimates stay at 23,000, 18,500 and 9,000, and the utilization targets and the die area goal bound the area.
+     - The cell count of each level, recorded against LEVELS at the first synthesis in the run table.
+   * - R9
+     - A split at the die centre lies west of the centre of the partition row, because the west strip lies on one side only. With the split at x = 289 um, the branches to slices 0 and 3 (220 and 237 um) differ by 17 um, as do those to slices 1 and 2 (111 and 128 um).
+     - low
+     - The split buffer sits in the south strip below the centre of the partition row, x = 298 um, where both pairs match (230.25 and 120.75 um).
+     - The flat timing run, which reports the clock latency at the registers of every partition and of the top.
+
+Second review of the plan
+-------------------------
+
+A second review of the plan found four more faults, and all of them are fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Registered at its pin, ``m_feat_tready`` reaches the output register a cycle late, so the block presents an accepted beat again and a sink that stays ready takes it twice. Used without a register, it had to control four output lanes spread over 570 um within one cycle.
+     - high
+     - Only the output register slice uses ``m_feat_tready``, without a register. Its pin stands at the centre of the north edge, each lane's data pins at the end of its slice nearest the centre, and the lane's data flops between the two, so the ready net runs at most about 177 um to each side (Uzhhorod-OPU specification, Output merge).
+     - Placed and routed timing of the ``m_feat_tready`` path in func mode, and the testbench's AXI4-Stream stability checks on every cycle.
+   * - S2
+     - The slices read POOL_MODE directly when they reduced a tile, about 1,600 cycles after its last voxel was accepted, so a write between two tiles changed a tile that had already been taken in.
+     - medium
+     - POOL_MODE is sampled with each tile's first voxel and carried in every command of that tile.
+     - A testbench register run that writes POOL_MODE as a tile starts and in the middle of a tile.
+   * - S3
+     - With ``m_feat_tready`` low for 200 cycles and two one-voxel tiles in a row, the level merge could send a parent of the second tile before the ``tlast`` beat of the first.
+     - high
+     - The first command of a tile leaves geometry's command queue only after every slice has sent the last parent of the previous tile.
+     - A testbench backpressure run with exactly this case.
+   * - S4
+     - A core reset while an access was acknowledged let the core repeat the access after the reset. By then the master could have started its next access, and the repeat used the new address and data.
+     - medium
+     - The ``csr_clk`` side latches the address and data when a request starts, drops its internal request once the access is acknowledged, and holds ``csr_ack`` until ``csr_req`` falls. The core reset minimum of 32 cycles covers the round trip of this handshake, so a repeated access uses the same address and data.
+     - A testbench reset run that resets the core during an acknowledged access and changes the address and data right after.

@@ -1,0 +1,1 @@
+# Uzhhorod-OPU reference model

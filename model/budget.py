@@ -1,0 +1,354 @@
+# Tile cycle budget
+
+import argparse
+import os
+import random
+import re
+import sys
+from collections import defaultdict, deque
+from dataclasses import dataclass, replace
+
+from model.pooling import CODE_BITS, LEVELS, MAX_VOXELS, check_levels, radix_sort, segment
+
+PERIOD_LIMIT = 2300
+PARENT_LIMIT = 700
+
+
+# The specification fixes the queue, credits and stages but not the level
+# queue depth or the latencies inside the partitions, which follow the slice RTL.
+@dataclass(frozen=True)
+class Timing:
+    levels: int = LEVELS
+    queue_depth: int = 128
+    command_credits: int = 16
+    broadcast_stages: int = 3
+    parent_credits: int = 8
+    parent_round_trip: int = 6
+    level_queue_depth: int = 8
+    prefix_cycles: int = 16
+    pass_overhead: int = 8
+    segmenter_latency: int = 4
+    load_credit_latency: int = 4
+    drain_latency: int = 2
+    gather_latency: int = 2
+    stage_latency: int = 4
+
+
+@dataclass
+class TileTiming:
+    load_start: int
+    pass3_end: int
+    segmenter_start: int
+    release: int
+    slices_done: int
+    drain_end: int
+    parents: int
+
+
+def tile_commands(codes, levels=LEVELS):
+    keys = [(code, index) for index, code in enumerate(codes[:MAX_VOXELS])]
+    commands, _ = segment(radix_sort(keys), levels)
+    return commands
+
+
+# Segmenter, command queue and slices
+
+def simulate_segmenter(commands, timing, slice_wait=0):
+    levels = timing.levels
+    closes = [[level for level in range(1, levels + 1) if command.closes(level)] for command in commands]
+    total_commands = len(commands)
+    total_parents = sum(len(levels_closed) for levels_closed in closes)
+
+    queue = deque()
+    credits = timing.command_credits
+    slice_fifo = deque()
+    reserved = [0] * (levels + 1)
+    held = [deque() for _ in range(levels + 1)]
+    parent_credits = timing.parent_credits
+    events = defaultdict(list)
+    credit_return = 2 * timing.broadcast_stages + 2
+    pushed = 0
+    sent = 0
+    release = None
+    done = None
+
+    cycle = 0
+    while release is None or sent < total_parents:
+        for kind, value in events.pop(cycle, ()):
+            if kind == "credit":
+                credits += 1
+            elif kind == "command":
+                slice_fifo.append(value)
+            elif kind == "result":
+                held[value].append(cycle)
+            else:
+                parent_credits += 1
+
+        # merge the lowest level that holds a result
+        if parent_credits:
+            chosen = next((level for level in range(1, levels + 1) if held[level]), None)
+            if chosen is not None:
+                held[chosen].popleft()
+                reserved[chosen] -= 1
+                parent_credits -= 1
+                events[cycle + timing.parent_round_trip].append(("parent", 0))
+                sent += 1
+                if sent == total_parents:
+                    done = cycle + 1
+
+        # issue when every closed level has room
+        if slice_fifo:
+            position = slice_fifo[0]
+            if all(reserved[level] < timing.level_queue_depth for level in closes[position]):
+                slice_fifo.popleft()
+                for level in closes[position]:
+                    reserved[level] += 1
+                    events[cycle + timing.gather_latency + timing.stage_latency * level].append(("result", level))
+                events[cycle + credit_return].append(("credit", 0))
+
+        # broadcast under command credits
+        if queue and credits and cycle >= slice_wait:
+            position = queue.popleft()
+            credits -= 1
+            events[cycle + timing.broadcast_stages + 1].append(("command", position))
+
+        # push one command a cycle
+        if pushed < total_commands and cycle >= timing.segmenter_latency and len(queue) < timing.queue_depth:
+            queue.append(pushed)
+            pushed += 1
+            if pushed == total_commands:
+                release = cycle + 1
+        cycle += 1
+    return release, done
+
+
+# Tile sequence
+
+def run_tiles(tiles, timing):
+    rows = []
+    buffer_free = [0, 0]
+    previous = None
+    for number, (beats, commands) in enumerate(tiles):
+        kept = len(commands)
+        parents = sum(bin(command.run_end).count("1") for command in commands)
+
+        # load after key buffer A and the gather buffer are free
+        load_start = buffer_free[number % 2]
+        if previous:
+            load_start = max(load_start, previous.pass3_end + timing.load_credit_latency)
+        load_end = load_start + beats
+
+        # sort, with pass 1 behind the release of key buffer B
+        pass1_start = load_end + timing.prefix_cycles
+        if previous:
+            pass1_start = max(pass1_start, previous.release)
+        pass3_end = pass1_start + 3 * (kept + timing.pass_overhead) + 2 * timing.prefix_cycles
+
+        # segment after the previous drain
+        segmenter_start = pass3_end
+        slice_wait = 0
+        if previous:
+            segmenter_start = max(segmenter_start, previous.drain_end)
+            slice_wait = max(0, previous.slices_done - segmenter_start)
+        release, done = simulate_segmenter(commands, timing, slice_wait)
+
+        row = TileTiming(load_start, pass3_end, segmenter_start, segmenter_start + release,
+                         segmenter_start + done, segmenter_start + release + timing.drain_latency + parents,
+                         parents)
+        buffer_free[number % 2] = row.slices_done + timing.broadcast_stages + 1
+        rows.append(row)
+        previous = row
+    return rows
+
+
+def tile_period(codes, timing, repeats=3):
+    commands = tile_commands(codes, timing.levels)
+    rows = run_tiles([(len(codes), commands)] * repeats, timing)
+    return max(rows[number + 1].load_start - rows[number].load_start for number in range(repeats - 1))
+
+
+# Tiles for the search
+
+def review_tile():
+    return list(range(256)) + [4096 + 64 * step for step in range(256)]
+
+
+def sparse_then_dense_tile(top_parents, next_parents, top_level):
+    top_shift = 3 * top_level
+    next_shift = 3 * (top_level - 1)
+    codes = []
+
+    # give each sparse voxel its own parent one level below the top
+    for group in range(top_parents):
+        singles = next_parents // top_parents + (group < next_parents % top_parents)
+        for offset in range(1 + singles):
+            codes.append((group << top_shift) | (offset << next_shift))
+
+    # pack the rest into the next top-level parent
+    base = top_parents << top_shift
+    codes.extend(range(base, base + MAX_VOXELS - len(codes)))
+    return codes
+
+
+def codes_from_closes(closes):
+    code = 0
+    codes = [code]
+    for level in closes:
+        digit = (code >> (3 * level)) & 7
+        if digit == 7:
+            return None
+        code = ((code >> (3 * level)) + 1) << (3 * level)
+        if code >> CODE_BITS:
+            return None
+        codes.append(code)
+    return codes
+
+
+def closes_from_codes(codes):
+    closes = []
+    for code, following in zip(codes, codes[1:]):
+        level = 0
+        while (code >> (3 * (level + 1))) != (following >> (3 * (level + 1))):
+            level += 1
+        closes.append(level)
+    return closes
+
+
+def parent_count(codes, levels=LEVELS):
+    return sum(len({code >> (3 * level) for code in codes}) for level in range(1, levels + 1))
+
+
+def family_tiles(timing):
+    levels = timing.levels
+    tiles = {"dense then sparse": review_tile()}
+
+    # Use level 4 at most for the sparse part, because a deeper level has
+    # too few parents in 18 bits to delay the slices.
+    top_level = min(levels, 4)
+
+    # front-load the most parents that stay under the limit
+    worst = None
+    for top_parents in range(1, 1 << (CODE_BITS - 3 * top_level)):
+        next_parents = None
+        for count in range(0, 7 * top_parents + 1):
+            if parent_count(sparse_then_dense_tile(top_parents, count, top_level), levels) >= PARENT_LIMIT:
+                break
+            next_parents = count
+        if next_parents is None:
+            continue
+        codes = sparse_then_dense_tile(top_parents, next_parents, top_level)
+        release = simulate_segmenter(tile_commands(codes, levels), timing)[0]
+        if worst is None or release > worst[0]:
+            worst = (release, top_parents, next_parents)
+    tiles[f"sparse then dense {worst[1]}, {worst[2]}"] = sparse_then_dense_tile(worst[1], worst[2], top_level)
+    return tiles
+
+
+def local_search(codes, timing, iterations, seed):
+    generator = random.Random(seed)
+    closes = closes_from_codes(codes)
+    best_release = simulate_segmenter(tile_commands(codes, timing.levels), timing)[0]
+    for _ in range(iterations):
+        trial = list(closes)
+
+        # swap two run ends or rewrite one
+        first = generator.randrange(len(trial))
+        if generator.random() < 0.5:
+            second = generator.randrange(len(trial))
+            trial[first], trial[second] = trial[second], trial[first]
+        else:
+            trial[first] = generator.randint(0, 5)
+
+        trial_codes = codes_from_closes(trial)
+        if trial_codes is None or parent_count(trial_codes, timing.levels) >= PARENT_LIMIT:
+            continue
+        release = simulate_segmenter(tile_commands(trial_codes, timing.levels), timing)[0]
+        if release >= best_release:
+            closes = trial
+            best_release = release
+    return codes_from_closes(closes), best_release
+
+
+def worst_period(tiles, timing):
+    return max(tile_period(codes, timing) for codes in tiles)
+
+
+def required_depth(tiles, timing):
+    low = 1
+    high = MAX_VOXELS
+    if worst_period(tiles, replace(timing, queue_depth=high)) > PERIOD_LIMIT:
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        if worst_period(tiles, replace(timing, queue_depth=middle)) <= PERIOD_LIMIT:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def size_queue(timing, iterations=1000, restarts=4, report=print):
+    tiles = family_tiles(timing)
+    for name, codes in tiles.items():
+        report(f"{name}: {parent_count(codes, timing.levels)} parents,"
+               f" period {tile_period(codes, timing)} at depth {timing.queue_depth}")
+
+    # search near the worst tile until the depth settles
+    depth = timing.queue_depth
+    for round_number in range(1, 4):
+        searched = replace(timing, queue_depth=depth)
+        start = max(tiles.values(), key=lambda codes: simulate_segmenter(tile_commands(codes, timing.levels), searched)[0])
+        for seed in range(restarts):
+            codes, release = local_search(start, searched, iterations, 100 * round_number + seed)
+            tiles[f"search {round_number}.{seed}"] = codes
+            report(f"search {round_number}.{seed} at depth {depth}: {parent_count(codes, timing.levels)} parents,"
+                   f" segmenter {release} cycles")
+        found = required_depth(list(tiles.values()), timing)
+        report(f"required depth {found}")
+        if found == depth:
+            break
+        depth = found
+    return depth, tiles
+
+
+def package_queue_depth():
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "opu_pkg.sv")
+    with open(path) as handle:
+        match = re.search(r"CMD_QUEUE_DEPTH\s*=\s*(\d+)", handle.read())
+    return int(match.group(1))
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="Size the geometry command queue.")
+    parser.add_argument("--levels", type=int, default=LEVELS)
+    parser.add_argument("--iterations", type=int, default=1000)
+    parser.add_argument("--restarts", type=int, default=4)
+    options = parser.parse_args(arguments)
+    check_levels(options.levels)
+    specified = package_queue_depth()
+    timing = Timing(levels=options.levels, queue_depth=specified)
+
+    # reproduce the slow tile without a queue
+    review = review_tile()
+    print(f"dense then sparse without a queue: period {tile_period(review, replace(timing, queue_depth=1))}")
+
+    # size the queue for the worst tiles
+    depth, tiles = size_queue(timing, options.iterations, options.restarts)
+    print(f"worst period {worst_period(tiles.values(), timing)} at depth {specified},"
+          f" {worst_period(tiles.values(), replace(timing, queue_depth=depth))} at depth {depth}")
+
+    # show the effect of the level queue depth
+    for level_queue_depth in (2, 4, 8, 16):
+        varied = replace(timing, level_queue_depth=level_queue_depth)
+        print(f"level queues of {level_queue_depth}: required depth {required_depth(list(tiles.values()), varied)}")
+
+    print(f"QUEUE DEPTH {depth} required, CMD_QUEUE_DEPTH is {specified}")
+    if specified < depth:
+        print("QUEUE FAIL: the command queue is too shallow for the specification's rate")
+        return 1
+    print("QUEUE PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
