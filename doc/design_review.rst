@@ -20,7 +20,7 @@ Review of the architecture plan
    * - R1
      - 512 keys with codes 0 to 255 and then 4096 + 64j for j = 0 to 255 give 586 parents, 548 of them in the second half. Held back by the slices' credits and small level queues, the segmenter keeps key buffer B until about cycle 790, and the tile period grows to about 2,380 cycles.
      - high
-     - A command queue of 128 entries in geometry, between the segmenter and the broadcast, lets the segmenter release B after about 520 cycles.
+     - A command queue in geometry, between the segmenter and the broadcast, lets the segmenter release B within its window. The reference model sized it at 256 entries (finding T2 below).
      - The testbench's sustained workload, which contains such tiles under 700 parents and whose tile period must stay at or below 2,300 cycles.
    * - R2
      - Only key buffer B was interlocked. A one-voxel tile after a full tile with 420 level-1 parents, or ``m_geo_tready`` held low after a sparse tile, lets the next segmenter write entry 0 of a level table before the drain has sent it, and the single-port macro is then read and written at once. With ``m_feat_tready`` low, tile n+2 loads into the gather buffer that queued commands of tile n still read.
@@ -97,3 +97,34 @@ A second review of the plan found four more faults, and all of them are fixed in
      - medium
      - The ``csr_clk`` side latches the address and data when a request starts, drops its internal request once the access is acknowledged, and holds ``csr_ack`` until ``csr_req`` falls. The core reset minimum of 32 cycles covers the round trip of this handshake, so a repeated access uses the same address and data.
      - A testbench reset run that resets the core during an acknowledged access and changes the address and data right after.
+
+Review of changes after the trial synthesis
+-------------------------------------------
+
+The first synthesis and the reference model's budget search changed three sizes of the plan. Each change was worked through the same way as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - A private multiply, round and sign unit in every level lane synthesized to 39,176 cells for a slice, against a plan of 23,000. Sharing one unit per channel between the levels lets two levels close a run in the same cycle, for example a key that ends runs at levels 1 and 2 issued four cycles after another that ends a run at level 2 only.
+     - high
+     - One mean unit per channel, shared by the levels. A command books the cycle in which each level that it closes uses the unit, 4(L-1) cycles after level 1, and is issued only when all of those cycles are free. The slice then synthesizes to about 18,600 cells. The level-1 rounding term stays in its own flip-flop, ``round_up_q``, for B1.
+     - The testbench's modes case (every POOL_MODE of max and mean at every level), the random and shapes cases, and the slice's assertions that only one level uses the mean unit in a cycle.
+   * - T2
+     - The 128-entry command queue covered the dense-then-sparse tile of R1 but not a tile whose parents crowd into its first part. A tile of 698 parents, 198 keys each alone at level 3 followed by 314 consecutive codes, holds the segmenter for 833 cycles, and the period reaches 2,425.
+     - high
+     - The queue has 256 entries. The reference model's budget search finds 253 enough for the worst tile with level queues of 8 entries.
+     - The model's queue sizing test, which fails when the package's depth is below the required one, and the testbench's sustained workload, which contains both tiles.
+   * - T3
+     - The top synthesizes to about 10,800 cells and 2,100 to 2,400 um², because its FIFOs and register slices are mostly flip-flops. The planned spare set of 0.63 um² in each of 53 squares is then about 1.5% of the top's cell area, below the 2% minimum.
+     - medium
+     - The top's spare set grows to about 0.9 um² a square, so its share stays between 2 and 3%. The lane FIFOs set most of the top's area and stay at eight entries, the slice's parent credits.
+     - The spare density script, which reports the share and the squares of each level.
+

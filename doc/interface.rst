@@ -28,7 +28,7 @@ Reset          Minimum length               What it clears
 
 The core minimum covers the two-flop synchronizer, three registered distribution stages and a complete round trip of the register port handshake, so a core reset always leaves that handshake in a defined state.
 
-**Core reset alone.** Within 4 ``clk`` cycles after ``rst_n`` falls, ``s_vox_tready``, ``m_feat_tvalid`` and ``m_geo_tvalid`` are low, and they stay low while ``rst_n`` is low. Tiles in flight are discarded without a ``tlast``. All registers return to their reset values. After ``rst_n`` rises, ``s_vox_tready`` rises within 16 ``clk`` cycles, and the first voxel presented starts a new tile with arrival index 0. A register request that is pending or raised during a core reset waits and is performed after the reset. If the core is reset while the register port is waiting for the end of an acknowledged access, the core can perform that same access once more after the reset; because every write is idempotent and no read has a side effect, the registers end in the same state.
+**Core reset alone.** From the fourth rising edge of ``clk`` after ``rst_n`` falls, ``s_vox_tready``, ``m_feat_tvalid`` and ``m_geo_tvalid`` are low, and they stay low while ``rst_n`` is low. Tiles in flight are discarded without a ``tlast``. All registers return to their reset values. After ``rst_n`` rises, ``s_vox_tready`` rises within 16 ``clk`` cycles, and the first voxel presented starts a new tile with arrival index 0. A register request that is pending or raised during a core reset waits and is performed after the reset. If the core is reset while the register port is waiting for the end of an acknowledged access, the core can perform that same access once more after the reset; because every write is idempotent and no read has a side effect, the registers end in the same state.
 
 **Register port reset alone.** From the first ``csr_clk`` edge after ``csr_rst_n`` falls until it rises, ``csr_ack`` is low and ``csr_req`` is ignored. An access in flight when ``csr_rst_n`` falls may or may not be performed, exactly once at most. The stream ports and the core registers are not affected. After ``csr_rst_n`` rises, the next request is performed normally.
 
@@ -56,7 +56,7 @@ Bits of tdata      Field
 
 A tile is the sequence of voxels up to and including the one with ``s_vox_tlast`` set. The arrival index of a voxel is its position in the tile, starting at 0. The first 512 voxels of a tile are kept. Voxels with an arrival index of 512 or more are accepted and dropped, and the tile ends at the voxel with ``tlast`` as usual. The tile is then processed as if its 512th voxel had carried ``tlast``.
 
-``s_vox_tready`` can be low for long periods: between tiles while the sort engine or the gather buffer of the next tile is busy, and within a tile never for more than a few cycles. Codes need not be distinct or ordered.
+``s_vox_tready`` is a registered output, so the block learns that a tile has ended only after it has accepted up to two voxels of the next tile. If the sort engine or the feature buffer for that tile is still busy, ``s_vox_tready`` then stays low for a long time (up to a tile period) after the first or second voxel of the tile. From the third voxel on it is never low for more than 8 cycles in a row within a tile. Codes need not be distinct or ordered.
 
 Pooling
 -------
@@ -155,7 +155,7 @@ Addr    Name             Access  Reset       Description
 0x07    SCRATCH          RW      0x00000000  No effect on the block.
 ======  ===============  ======  ==========  ======================================================
 
-TILE_ACTIVE is set while any accepted voxel belongs to a tile whose ``m_feat`` tlast beat or ``m_geo`` tlast beat has not yet been accepted. GATHER0_BUSY and GATHER1_BUSY show the two feature buffers of each slice. A buffer is busy from the first voxel of a tile loaded into it until every slice has sent the last parent of that tile. Tiles use the buffers alternately, starting with buffer 0 after a core reset.
+TILE_ACTIVE is set while any accepted voxel belongs to a tile whose ``m_feat`` tlast beat or ``m_geo`` tlast beat has not yet been accepted. GATHER0_BUSY and GATHER1_BUSY show the two feature buffers of each slice. A buffer becomes busy when the first voxel of a tile is written into it, which is no later than the acceptance of the tile's third voxel, and it becomes free when every slice has sent the tile's last parent, which is no later than 16 cycles after the tile's ``m_feat`` tlast beat is accepted. Tiles use the buffers alternately, starting with buffer 0 after a core reset.
 
 Where requests meet
 -------------------
@@ -168,8 +168,8 @@ Case                                                        Outcome
 POOL_MODE written while tiles are in flight                 Each tile uses the POOL_MODE value that is in force when its first voxel is taken in. A write whose ``csr_ack`` rose before the first voxel of a tile was presented applies to that tile. A write whose ``csr_req`` rose after the first voxel of a tile was accepted applies from a later tile on. For a write between those two points either outcome is allowed. A write never splits one tile between two settings.
 POOL_MODE written in the cycle a tile starts                As above: either the old or the new value, the same for the whole tile.
 Counter read while it counts                                The value lies between the counter's value when ``csr_req`` rose and its value when ``csr_ack`` rose.
-STATUS read while a tile starts or ends                     Each bit reads either its value when ``csr_req`` rose or its value when ``csr_ack`` rose.
-Request raised during a core reset                          The request waits and is performed after the reset.
+STATUS read while a tile starts or ends                     Each bit reads a value that it held between the rise of ``csr_req`` and the rise of ``csr_ack``.
+Request raised during a core reset                          The request waits and is performed after the reset. A request raised before ``rst_n`` falls may instead be performed before the reset, whose register values the reset then clears.
 Core reset during an acknowledged access                    The same access can be performed once more after the reset, with the same address and data. ``csr_ack`` stays high until ``csr_req`` falls.
 Register port reset during an access                        The access is performed at most once.
 Both stream sinks stall                                     Each output holds its beat. Input stops once internal buffers are full; no data is lost and the outputs resume in order.

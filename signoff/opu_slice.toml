@@ -1,0 +1,24 @@
+include = "signoff/opu_slice.limits.toml"
+design = "designs/opu_slice.json"
+
+[files]
+synth = "build/opu_slice/1_synth.v"
+odb = "build/opu_slice/6_final.odb"
+gds = "build/opu_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/opu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/opu_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chain is stitched after it"

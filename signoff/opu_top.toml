@@ -1,0 +1,54 @@
+include = "signoff/opu_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/opu_top/1_synth.v"
+odb = "build/opu_top/6_final.odb"
+gds = "build/opu_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/opu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/opu_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "opu_slice"
+lef = "build/opu_slice/views/opu_slice.lef"
+gds = "build/opu_slice/6_final.gds"
+lib = { slow = "build/opu_slice/views/opu_slice_SS.lib", typical = "build/opu_slice/views/opu_slice_TT.lib", fast = "build/opu_slice/views/opu_slice_FF.lib" }
+
+[[macro]]
+name = "opu_geometry"
+lef = "build/opu_geometry/views/opu_geometry.lef"
+gds = "build/opu_geometry/6_final.gds"
+lib = { slow = "build/opu_geometry/views/opu_geometry_SS.lib", typical = "build/opu_geometry/views/opu_geometry_TT.lib", fast = "build/opu_geometry/views/opu_geometry_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "csr_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through opu_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["csr_req", "csr_write", "csr_addr", "csr_wdata"]
+reason = "register port pins are sampled in the csr_clk domain and cross as a request level through opu_sync2"
