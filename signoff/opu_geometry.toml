@@ -25,3 +25,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched after it"
+
+# macro of the rest of the design, for the top-level bench
+[[macro]]
+name = "fakeram_256x64"

@@ -22,3 +22,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and the chain is stitched after it"
+
+# macros of the rest of the design, for the top-level bench
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
