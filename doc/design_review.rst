@@ -120,7 +120,7 @@ The first synthesis and the reference model's budget search changed three sizes 
    * - T2
      - The 128-entry command queue covered the dense-then-sparse tile of R1 but not a tile whose parents crowd into its first part. A tile of 698 parents, 198 keys each alone at level 3 followed by 314 consecutive codes, holds the segmenter for 833 cycles, and the period reaches 2,425.
      - high
-     - The queue has 256 entries. The reference model's budget search finds 253 enough for the worst tile with level queues of 8 entries.
+     - The queue has 256 entries. The reference model's budget search, with level queues of 8 entries and the slot booking of T1, finds that the worst tile under 700 parents needs exactly 256.
      - The model's queue sizing test, which fails when the package's depth is below the required one, and the testbench's sustained workload, which contains both tiles.
    * - T3
      - The top synthesizes to about 10,800 cells and 2,100 to 2,400 um², because its FIFOs and register slices are mostly flip-flops. The planned spare set of 0.63 um² in each of 53 squares is then about 1.5% of the top's cell area, below the 2% minimum.

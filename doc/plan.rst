@@ -170,7 +170,7 @@ The tile has 586 parents, fewer than 700, but its last 256 keys close 548 of the
 
 The command queue in geometry takes up the difference. While the segmenter writes the last 256 commands at one a cycle, the slices take about 256 x 256 / 548 = 120 of them, so about 136 are waiting when the segmenter ends, within the queue's reach, and B is released after about 520 cycles.
 
-That tile is not the worst. When the parents crowd into the first part of the tile, the slices fall behind from the start. The reference model's budget search found a tile of 698 parents whose first 198 keys are each alone at level 3, spread over 57 level-4 parents, followed by 314 consecutive codes. With 128 entries its segmenter takes 833 cycles and the period reaches 2,425. The model finds that 253 entries hold the period at 2,300 for this tile with level queues of 8 entries, so the queue has 256 entries (CMD_QUEUE_DEPTH). The required depth falls as the level queues grow (217 for 16 entries), but entries in the four slices cost four times as much as entries in geometry. The testbench's sustained workload contains both tiles, and its tile period must stay at or below 2,300 cycles.
+That tile is not the worst. When the parents crowd into the first part of the tile, the slices fall behind from the start. The reference model's budget search found a tile of 698 parents whose first 198 keys are each alone at level 3, spread over 57 level-4 parents, followed by 314 consecutive codes. With 128 entries its segmenter takes 833 cycles and the period reaches 2,425. With level queues of 8 entries and the slices' booking of the shared mean unit, the model's search finds that the worst such tile (699 parents) needs 256 entries to hold the period at 2,300, so the queue has 256 entries (CMD_QUEUE_DEPTH). Level queues of 4 entries would need 305, and entries in the four slices cost four times as much as entries in geometry. The testbench's sustained workload contains both tiles, and its tile period must stay at or below 2,300 cycles.
 
 The drain of a tile must end before the next tile's segmenter starts, about 2,120 - 520 = 1,600 cycles after its own segmenter ends. A tile with fewer than 700 parents drains in fewer than 700 cycles, so this rule costs a sustained tile nothing. The slices finish the review's tile about 810 cycles after its segmenter starts, long before the next tile's commands arrive, so holding a tile's first command until the slices have sent the previous tile's last parent costs nothing either.
 

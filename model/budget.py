@@ -32,6 +32,7 @@ class Timing:
     drain_latency: int = 2
     gather_latency: int = 2
     stage_latency: int = 4
+    shared_mean: bool = True
 
 
 @dataclass
@@ -66,6 +67,7 @@ def simulate_segmenter(commands, timing, slice_wait=0):
     held = [deque() for _ in range(levels + 1)]
     parent_credits = timing.parent_credits
     events = defaultdict(list)
+    booked = set()
     credit_return = 2 * timing.broadcast_stages + 2
     pushed = 0
     sent = 0
@@ -96,14 +98,19 @@ def simulate_segmenter(commands, timing, slice_wait=0):
                 if sent == total_parents:
                     done = cycle + 1
 
-        # issue when every closed level has room
+        # issue when every closed level has room and a free mean slot
         if slice_fifo:
             position = slice_fifo[0]
-            if all(reserved[level] < timing.level_queue_depth for level in closes[position]):
+            slots = [cycle + timing.gather_latency + timing.stage_latency * level for level in closes[position]]
+            room = all(reserved[level] < timing.level_queue_depth for level in closes[position])
+            free = not timing.shared_mean or not any(slot in booked for slot in slots)
+            if room and free:
                 slice_fifo.popleft()
-                for level in closes[position]:
+                for level, slot in zip(closes[position], slots):
                     reserved[level] += 1
-                    events[cycle + timing.gather_latency + timing.stage_latency * level].append(("result", level))
+                    events[slot].append(("result", level))
+                    if timing.shared_mean:
+                        booked.add(slot)
                 events[cycle + credit_return].append(("credit", 0))
 
         # broadcast under command credits
