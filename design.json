@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/opu_top.mk",
     "sdc": [
-      "constraints/opu_top.func.sdc",
-      "constraints/opu_top.shift.sdc"
+      "constraints/opu_top.func.sdc"
     ]
   },
   "goal": {

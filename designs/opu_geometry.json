@@ -92,8 +92,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/opu_geometry.mk",
+    "sdc": [
+      "constraints/opu_geometry.func.sdc"
+    ]
   },
   "goal": {
     "figure": null,

@@ -91,8 +91,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/opu_slice.mk",
+    "sdc": [
+      "constraints/opu_slice.func.sdc"
+    ]
   },
   "goal": {
     "figure": null,

@@ -20,6 +20,23 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x34"
 
+# partition ports face top registers in the strips (the specification's partition budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

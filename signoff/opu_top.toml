@@ -36,6 +36,53 @@ lef = "build/opu_geometry/views/opu_geometry.lef"
 gds = "build/opu_geometry/6_final.gds"
 lib = { slow = "build/opu_geometry/views/opu_geometry_SS.lib", typical = "build/opu_geometry/views/opu_geometry_TT.lib", fast = "build/opu_geometry/views/opu_geometry_FF.lib" }
 
+# clocks and resets take the same driver as the data pins
+[[timing.port]]
+name = ["clk", "csr_clk", "rst_n", "csr_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# scan ports, at half the functional output budget in func and a fifth of the shift period in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# the stream and register port budgets also hold in shift mode
+[[timing.port]]
+name = ["s_vox_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["m_feat_*", "m_geo_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["csr_req", "csr_write", "csr_addr*", "csr_wdata*", "csr_ack", "csr_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

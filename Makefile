@@ -1,0 +1,242 @@
+# Uzhhorod-OPU implementation
+
+LEVEL ?= $(or $(word 2,$(subst /, ,$(firstword $(filter build/%,$(MAKECMDGOALS))))),opu_slice)
+THREADS ?= 4
+PYTHON ?= /usr/bin/python3
+export PYTHON
+
+# Settings come from the level's own file, never from the environment of a make for another level
+SETTINGS := SYNTH_% FLOORPLAN_% GRID_% GLOBAL_% PLACE_% VIEWS_% ROUTING_% REPORT_% CHECK_ASYNC_INPUTS
+$(foreach v,$(filter $(SETTINGS),$(.VARIABLES)),$(if $(filter environment,$(origin $(v))),$(eval undefine $(v))))
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+B := build/$(LEVEL)
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE synth floorplan global place views place-all check-flow check-floorplan check-floorplan-selftest \
+  ci-flow early outline test test-model
+
+# Kit views, LVT first
+FLAVOURS := LVT RVT SLVT
+cell_libs = $(foreach vt,$(2), \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIB_SLOW := $(call cell_libs,SS,$(FLAVOURS))
+export LIB_FAST := $(call cell_libs,FF,$(FLAVOURS))
+export LIB_TYPICAL := $(call cell_libs,TT,$(FLAVOURS))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+
+# Cells left out everywhere: the platform's, DFFHQx4 (no scan twin), scan flops and clock gates until asked for
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+# Synchronizer stages that stay plain flops
+export SCAN_PLAIN_STAGES := opu_sync2 stage1 opu_reset_sync {stage1 stage2}
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_CONTROL_PORTS := scan_en test_mode
+
+# Synthesis mapping: logic in LVT, with SLVT where ABC needs the speed; RVT stays free for later power recovery
+SYNTH_MAP_FLAVOURS := LVT SLVT
+export SYNTH_ARGS := -booth -extra-map +/choices/kogge-stone.v
+export SYNTH_FLOP_LIB := $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export SYNTH_MAP_LIBS := $(call cell_libs,SS,$(SYNTH_MAP_FLAVOURS))
+export SYNTH_SLVT_PCT := 32
+export SYNTH_ABC_DRIVER := BUFx2_ASAP7_75t_L
+export SYNTH_ABC_LOAD := 3.898
+export SYNTH_TIEHI := TIEHIx1_ASAP7_75t_L H
+export SYNTH_TIELO := TIELOx1_ASAP7_75t_L L
+export SYNTH_BUFFER := BUFx2_ASAP7_75t_L A Y
+
+# The project's memories, black boxes wherever their wrappers are read
+MEMORIES := fakeram_256x64 fakeram7_256x32 fakeram7_256x34
+export SYNTH_MEMORY_LIBS := $(foreach m,$(MEMORIES),$(NLDM)/$(m).lib)
+
+include flow/$(LEVEL).mk
+
+# Sources from the level's design description, unless RTL_FILES_<level> names others
+RTL_FILES_$(LEVEL) ?= $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export RTL_FILES := $(wildcard $(RTL_FILES_$(LEVEL)))
+
+# Macros: kit memories, and at the top the partitions' views
+PARTITION_VIEWS := $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p).lef build/$(p)/views/$(p)_SS.lib build/$(p)/views/$(p)_FF.lib)
+export MACRO_LIBS := $(foreach m,$(LEVEL_MACROS),$(NLDM)/$(m).lib)
+export MACRO_LEFS := $(foreach m,$(LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p).lef)
+export MACRO_LIBS_SLOW := $(MACRO_LIBS) $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p)_SS.lib)
+export MACRO_LIBS_FAST := $(MACRO_LIBS) $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p)_FF.lib)
+
+export LEVEL THREADS
+export $(filter $(SETTINGS),$(.VARIABLES))
+export BUILD_DIR := $(B)
+export REPORT_DIR := $(B)/reports
+export FLOW_DIR := flow
+export QT_QPA_PLATFORM := offscreen
+export SDC_DIR := constraints
+export PLAIN_FLOPS := $(B)/1_synth.plain
+
+SDC_FILES := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# The settings of a stage, as text for its stamp
+settings = $(foreach v,$(sort $(filter $(1),$(.VARIABLES))),$(v)=$($(v)))
+
+# Stamp a stage with the hash of its settings and input files; the stamp changes only with them
+stamp = @mkdir -p $(B)/stamps && STAMP_SETTINGS='$(call settings,$(1))' scripts/stamp.sh $@ $(2)
+
+# Run a stage in OpenROAD, failing on any constraint that names nothing
+define openroad_stage
+@mkdir -p $(B)/logs $(B)/reports
+@echo "== $(LEVEL): $(notdir $@)"
+INPUT=$(1) OUTPUT=$@ $(OPENROAD) -log $(B)/logs/$(2).log flow/$(2).tcl
+@scripts/check_log.sh $(B)/logs/$(2).log
+endef
+
+# Stages
+$(B)/stamps/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "$(LEVEL): no RTL files, since $(DESIGN_JSON) is missing"; exit 1; }
+	$(call stamp,SYNTH_% DONT_USE SCAN_PLAIN_STAGES RTL_FILES,flow/synth.tcl $(RTL_FILES))
+
+$(B)/1_synth.v: $(B)/stamps/synth
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "== $(LEVEL): $(notdir $@)"
+	OUTPUT=$@ TMPDIR=/tmp YOSYS_MAX_THREADS=$(THREADS) yosys -q -l $(B)/logs/synth.log -c flow/synth.tcl
+
+$(B)/stamps/floorplan: $(B)/1_synth.v $(PARTITION_VIEWS) FORCE
+	$(call stamp,FLOORPLAN_%,flow/floorplan.tcl flow/common.tcl $< $(MACRO_LEFS))
+
+$(B)/2_1_floorplan.odb: $(B)/stamps/floorplan
+	$(call openroad_stage,$(B)/1_synth.v,floorplan)
+
+$(B)/stamps/scan: $(B)/2_1_floorplan.odb FORCE
+	$(call stamp,SCAN_%,flow/scan.tcl flow/common.tcl $< $(PLAIN_FLOPS))
+
+$(B)/2_2_scan.odb: $(B)/stamps/scan
+	$(call openroad_stage,$(B)/2_1_floorplan.odb,scan)
+
+$(B)/stamps/grid: $(B)/2_2_scan.odb FORCE
+	$(call stamp,GRID_%,flow/grid.tcl flow/common.tcl $<)
+
+$(B)/2_3_grid.odb: $(B)/stamps/grid
+	$(call openroad_stage,$(B)/2_2_scan.odb,grid)
+
+$(B)/stamps/global: $(B)/2_3_grid.odb $(PARTITION_VIEWS) FORCE
+	$(call stamp,GLOBAL_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS,flow/global_place.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+
+$(B)/3_1_global.odb: $(B)/stamps/global
+	$(call openroad_stage,$(B)/2_3_grid.odb,global_place)
+
+$(B)/stamps/place: $(B)/3_1_global.odb FORCE
+	$(call stamp,PLACE_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS,flow/place.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+
+$(B)/3_place.odb: $(B)/stamps/place
+	$(call openroad_stage,$(B)/3_1_global.odb,place)
+
+$(B)/stamps/report: $(B)/3_place.odb FORCE
+	$(call stamp,ROUTING_LAYERS REPORT_%,flow/report.tcl flow/common.tcl scripts/layout_png.py $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+
+$(B)/reports/3_place.metrics: $(B)/stamps/report
+	$(call openroad_stage,$(B)/3_place.odb,report)
+
+ifneq ($(VIEWS_SOURCE),)
+# Views of a placed partition for the top: abstract LEF, and Liberty written one corner to a session
+$(B)/stamps/views: $(B)/$(VIEWS_SOURCE) FORCE
+	$(call stamp,VIEWS_% ROUTING_LAYERS,flow/views.tcl flow/common.tcl $< $(SDC_FILES))
+
+$(B)/views/$(LEVEL).lef: $(B)/stamps/views
+	@mkdir -p $(B)/views $(B)/logs
+	@echo "== $(LEVEL): views"
+	for view in SS TT FF lef; do \
+	  INPUT=$(B)/$(VIEWS_SOURCE) VIEW_CORNER=$$view $(OPENROAD) -log $(B)/logs/views_$$view.log flow/views.tcl || exit 1; \
+	  scripts/check_log.sh $(B)/logs/views_$$view.log || exit 1; \
+	done
+endif
+
+# Partition views for the top, made by each partition's own run
+ifneq ($(LEVEL_PARTITIONS),)
+$(PARTITION_VIEWS): partition-views
+.PHONY: partition-views
+partition-views:
+	@for partition in $(LEVEL_PARTITIONS); do $(MAKE) --no-print-directory LEVEL=$$partition views || exit 1; done
+endif
+
+# Named targets
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_3_grid.odb
+global: $(B)/3_1_global.odb
+place: $(B)/reports/3_place.metrics
+views: $(B)/views/$(LEVEL).lef
+
+place-all:
+	$(MAKE) LEVEL=opu_slice place
+	$(MAKE) LEVEL=opu_geometry place
+	$(MAKE) LEVEL=opu_top place
+
+# Flow checks on a stage's database: constraints, macros and supplies
+CHECK_STAGE ?= 3_place
+export CHECK_STAGE
+check-flow: $(B)/$(CHECK_STAGE).odb
+	INPUT=$< $(OPENROAD) -log $(B)/logs/check_flow.log flow/check.tcl
+	@scripts/check_log.sh $(B)/logs/check_flow.log
+
+# Floorplan and scan targets on a stage's database
+check-floorplan: $(B)/$(CHECK_STAGE).odb
+	INPUT=$< $(OPENROAD) -log $(B)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a database with one planted fault of each kind
+check-floorplan-selftest: $(B)/$(CHECK_STAGE).odb
+	INPUT=$< OUTPUT=$(B)/floorplan_faults.odb $(OPENROAD) -log $(B)/logs/floorplan_faults.log scripts/floorplan_faults.tcl
+	@if INPUT=$(B)/floorplan_faults.odb $(OPENROAD) -log $(B)/logs/check_floorplan_faults.log scripts/check_floorplan.tcl; then \
+	  echo "Self-test: the floorplan check passed a database with planted faults"; exit 1; \
+	fi
+	@for fault in "is R0, not\|is MX, not\|is MY, not" "off its" "within the keep-out" "is not a scan flop"; do \
+	  grep -q "FAIL.*\($$fault\)" $(B)/logs/check_floorplan_faults.log || { echo "Self-test: no failure for '$$fault'"; exit 1; }; \
+	done
+	@echo "Self-test: the floorplan check found every planted fault"
+
+# Continuous integration: the slice through global placement with the flow checks, and its legalized placement
+# against the floorplan and scan targets
+ci-flow:
+	$(MAKE) LEVEL=opu_slice CHECK_STAGE=3_1_global check-flow
+	$(MAKE) LEVEL=opu_slice CHECK_STAGE=3_place check-floorplan check-floorplan-selftest
+
+# Outline that the synthesized netlist needs at the level's utilization
+outline: $(B)/1_synth.v
+	INPUT=$< $(OPENROAD) -log $(B)/logs/outline.log scripts/outline.tcl
+
+# Sign-off's early checks of the constraints and taps, on the placed database or on any other stage's output
+EARLY_STAGE ?= 3_place.odb
+early: $(B)/$(EARLY_STAGE)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(B)/signoff_early
+
+# Tests of every change: the model, sign-off's function checks at every level, the slice's flow through
+# global placement with the floorplan check, and sign-off's early checks at every level
+ALL_LEVELS := opu_slice opu_geometry opu_top
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
+test:
+	$(MAKE) --no-print-directory -j 4 test-model $(addprefix test-function-,$(ALL_LEVELS))
+	$(MAKE) --no-print-directory -j 3 ci-flow test-early-opu_geometry test-early-opu_top
+	$(MAKE) --no-print-directory test-early-opu_slice
+	@echo "test: model, 3 function runs, slice flow and floorplan check, 3 early runs"
+	@echo "8 passed, 0 failed"
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+test-function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/$*.function
+
+test-early-opu_slice:
+	$(MAKE) --no-print-directory LEVEL=opu_slice EARLY_STAGE=3_1_global.odb early
+
+test-early-%:
+	$(MAKE) --no-print-directory LEVEL=$* EARLY_STAGE=1_synth.v early
+
+FORCE:

@@ -1,0 +1,18 @@
+# Global placement
+
+source $::env(FLOW_DIR)/common.tcl
+read_stage
+read_constraints func
+free_scan_controls
+set_wire_models
+set_layers
+set_repair_cells
+
+# Place for timing, with room between cells for the buffers that repair adds
+global_placement -timing_driven -density $::env(GLOBAL_DENSITY) \
+  -pad_left $::env(GLOBAL_PADDING) -pad_right $::env(GLOBAL_PADDING)
+
+# Join new cells to the supplies
+global_connect
+
+write_stage

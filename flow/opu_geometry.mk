@@ -1,0 +1,59 @@
+# Geometry settings
+
+DESIGN_JSON = designs/opu_geometry.json
+LEVEL_MACROS = fakeram7_256x32 fakeram7_256x34
+ROUTING_LAYERS = M2 M5
+
+# synthesis
+SYNTH_PLANNED_CELLS = 37000
+SYNTH_DELAY_PS = 800
+SYNTH_BLACKBOXES =
+
+# floorplan
+FLOORPLAN_DIE = 154.4 106
+FLOORPLAN_CORE_MARGIN = 0.27
+FLOORPLAN_UTILIZATION_PCT = 52
+FLOORPLAN_HALO = 2
+FLOORPLAN_CHANNEL_MIN = 10
+FLOORPLAN_SPARE_PCT = 2.5
+FLOORPLAN_EXPECTED_BUFFERS = 2600
+FLOORPLAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+FLOORPLAN_TAP_DISTANCE = 25
+FLOORPLAN_PIN_LAYERS = M4 M5
+FLOORPLAN_MACROS = \
+  {west MY fakeram7_256x32 *key_a.*} \
+  {48 R0 fakeram7_256x34 *level?0?.*} \
+  {abut MY fakeram7_256x34 *level?1?.*} \
+  {92 R0 fakeram7_256x34 *level?2?.*} \
+  {abut MY fakeram7_256x34 *level?3?.*} \
+  {east R0 fakeram7_256x32 *key_b.*}
+FLOORPLAN_PINS = \
+  {south die 0.20 0.46 {key_*}} \
+  {south die 0.46 0.54 {clk rst scan_en test_mode scan_in* scan_out* load_credit feat_tile_done cmd_credit}} \
+  {south die 0.54 0.75 {cmd_*}} \
+  {north die 0.35 0.65 {geo_*}}
+
+# power grid
+GRID_PIN_LAYER = M5
+GRID_STRAPS = {M5 0.12 0.072 5.4 1.35}
+GRID_CONNECTIONS = {M2 M5}
+GRID_MACRO_HALO = 2
+GRID_MACRO_CONNECTIONS = {M4 M5}
+
+# global placement
+GLOBAL_DENSITY = 0.62
+GLOBAL_PADDING = 1
+
+# repair and detailed placement
+PLACE_PORT_BUFFER = BUFx4_ASAP7_75t_L
+PLACE_SLEW_MARGIN = 20
+PLACE_CAP_MARGIN = 20
+
+# views for the top
+VIEWS_SOURCE = 3_place.odb
+
+# flow checks: inputs that only a set_max_delay bounds
+CHECK_ASYNC_INPUTS =
+
+# reports
+REPORT_IMAGE_WIDTH = 700

@@ -1,0 +1,57 @@
+# Top settings
+
+DESIGN_JSON = design.json
+LEVEL_MACROS =
+LEVEL_PARTITIONS = opu_slice opu_geometry
+ROUTING_LAYERS = M2 M7
+
+# synthesis
+SYNTH_PLANNED_CELLS = 18000
+SYNTH_DELAY_PS = 800
+SYNTH_BLACKBOXES = opu_slice opu_geometry
+
+# floorplan
+FLOORPLAN_STRIPS = west 12 south 5 north 5
+FLOORPLAN_CHANNEL = 2
+FLOORPLAN_CORE_MARGIN = 0.27
+FLOORPLAN_PARTITIONS = {opu_slice R0} {opu_slice R0} {opu_geometry R0} {opu_slice MY} {opu_slice MY}
+FLOORPLAN_HALO = 0
+FLOORPLAN_TAP_DISTANCE = 25
+FLOORPLAN_PIN_LAYERS = M4 M5
+FLOORPLAN_PINS = \
+  {west die 0.00 0.08 {clk rst_n}} \
+  {west die 0.10 0.45 {scan_en test_mode scan_in* scan_out*}} \
+  {west die 0.50 0.95 {csr_clk csr_rst_n csr_*}} \
+  {south u_slice0 0.05 0.95 {s_vox_tdata[0:63]}} \
+  {south u_slice1 0.05 0.95 {s_vox_tdata[64:127]}} \
+  {south u_geometry 0.20 0.80 {s_vox_tdata[256:287] s_vox_tvalid s_vox_tlast s_vox_tready}} \
+  {south u_slice2 0.05 0.95 {s_vox_tdata[128:191]}} \
+  {south u_slice3 0.05 0.95 {s_vox_tdata[192:255]}} \
+  {north u_slice0 0.85 1.00 {m_feat_tdata[0:63]}} \
+  {north u_slice1 0.85 1.00 {m_feat_tdata[64:127]}} \
+  {north u_geometry 0.42 0.55 {m_feat_tready m_feat_tvalid m_feat_tuser* m_feat_tlast}} \
+  {north u_geometry 0.55 0.85 {m_geo_*}} \
+  {north u_slice2 0.00 0.15 {m_feat_tdata[128:191]}} \
+  {north u_slice3 0.00 0.15 {m_feat_tdata[192:255]}}
+
+# power grid
+GRID_PIN_LAYER = M7
+GRID_STRAPS = {M5 0.12 0.072 5.4 1.35} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.096 10.8 2.0}
+GRID_CONNECTIONS = {M2 M5} {M5 M6} {M6 M7 0.078}
+GRID_MACRO_HALO = 0
+GRID_MACRO_CONNECTIONS = {M5 M6}
+
+# global placement
+GLOBAL_DENSITY = 0.60
+GLOBAL_PADDING = 1
+
+# repair and detailed placement
+PLACE_PORT_BUFFER = BUFx4_ASAP7_75t_L
+PLACE_SLEW_MARGIN = 20
+PLACE_CAP_MARGIN = 20
+
+# flow checks: inputs that only a set_max_delay bounds
+CHECK_ASYNC_INPUTS = rst_n csr_rst_n
+
+# reports
+REPORT_IMAGE_WIDTH = 1200

@@ -1,0 +1,31 @@
+# Partition views
+
+source $::env(FLOW_DIR)/common.tcl
+
+set level $::env(LEVEL)
+set views $::env(BUILD_DIR)/views
+set corner $::env(VIEW_CORNER)
+
+# Abstract for the top's placement and routing
+if {$corner eq "lef"} {
+  read_db $::env(INPUT)
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  puts "Wrote $views/$level.lef"
+  exit
+}
+
+# Liberty of one corner, in a session with that corner alone so that no arc takes another corner's delay
+set libraries [dict create SS LIB_SLOW TT LIB_TYPICAL FF LIB_FAST]
+foreach lib [concat $::env([dict get $libraries $corner]) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(INPUT)
+
+# Constraints without port drivers, whose delay write_timing_model would add to every arc
+set ::timing_view 1
+read_constraints func
+set_wire_models
+set_layers
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+puts "Wrote $views/${level}_$corner.lib"

@@ -1,0 +1,11 @@
+run,level,stage,rtl,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,utilization_pct,record
+R01,opu_slice,placement,before integration,190.0,0.0,-8.8,,,21300,3196.4,53.29,R01_scan_enable_and_supplies.rst
+R02,opu_slice,placement,before integration,167.3,0.0,-5.1,,,21409,3249.3,53.76,R01_scan_enable_and_supplies.rst
+R03,opu_geometry,placement,before integration,161.4,0.0,-13.0,,,22596,3762.7,59.87,
+R04,opu_top,placement,before integration,212.9,0.0,3.9,,,15608,2845.0,,
+R05,opu_slice,synthesis,integrated,,,,,,20605,,,R05_outlines.rst
+R06,opu_geometry,synthesis,integrated,,,,,,20561,,,R05_outlines.rst
+R07,opu_top,synthesis,integrated,,,,,,13603,,,R05_outlines.rst
+R08,opu_slice,placement,integrated,173.2,0.0,-2.8,,,21433,3250.3,51.18,R05_outlines.rst
+R09,opu_geometry,placement,integrated,176.2,0.0,-13.5,,,22792,3769.5,50.42,R05_outlines.rst
+R10,opu_top,placement,integrated,198.5,0.0,3.9,,,15670,2848.6,91.86,R10_top.rst
