@@ -66,7 +66,8 @@ set_input_delay {*}$csr_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$csr_outside -max 500 [get_ports {scan_out[7]}]
 set_output_delay {*}$csr_outside -min 0 [get_ports {scan_out[7]}]
 
-# Scan data is captured only while scan_en is 1, so its pins carry no functional setup path; their hold checks stay
+# With scan_en held at 0 every scan flop selects D, so scan_in cannot reach a flop, and scan_out has no receiver in
+# functional mode; both carry no functional setup path, and their hold checks stay
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 

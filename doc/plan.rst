@@ -177,41 +177,43 @@ The drain of a tile must end before the next tile's segmenter starts, about 2,12
 Floorplan
 ---------
 
-The die is 582 x 116 um, an aspect ratio of 5.0, with the voxelizer to the south and the NPU bridge to the north. The five partitions stand in one row between a south strip and a north strip, each 5 um tall, and a west strip 12 um wide holds the register port and the clock, reset and scan entry. Channels 2 um wide carry routing only and separate the west strip and the partitions, and slice 3 ends at the east edge. The partitions span x = 14 to 582 um, centred on geometry at x = 298 um.
+The die is 628.3 x 116.6 um, an aspect ratio of 5.4, with the voxelizer to the south and the NPU bridge to the north. The five partitions stand in one row between a south strip and a north strip, each 5.4 um tall (20 rows), and a west strip 12 um wide holds the register port and the clock, reset and scan entry. Channels 2 um wide carry routing only and separate the west strip and the partitions, and slice 3 ends at the east edge. The partitions span x = 14.3 to 628.1 um, centred on geometry at x = 321.2 um.
 
-==================  ======================  ============  ==============
-Region              x (um)                  y (um)        Size (um)
-==================  ======================  ============  ==============
-South strip         0 to 582                0 to 5        582 x 5
-West strip          0 to 12                 5 to 111      12 x 106
-North strip         0 to 582                111 to 116    582 x 5
-``u_slice0``        14 to 121.5             5 to 111      107.5 x 106
-``u_slice1``        123.5 to 231            5 to 111      107.5 x 106
-``u_geometry``      233 to 363              5 to 111      130 x 106
-``u_slice2``        365 to 472.5            5 to 111      107.5 x 106
-``u_slice3``        474.5 to 582            5 to 111      107.5 x 106
-==================  ======================  ============  ==============
+==================  ======================  ================  ======================
+Region              x (um)                  y (um)            Size (um)
+==================  ======================  ================  ======================
+South strip         0 to 628.3              0 to 5.4          628.3 x 5.4
+West strip          0 to 12                 5.4 to 111.2      12 x 105.8
+North strip         0 to 628.3              111.2 to 116.6    628.3 x 5.4
+``u_slice0``        14.3 to 127.1           5.4 to 111.2      112.86 x 105.84
+``u_slice1``        129.1 to 242.0          5.4 to 111.2      112.86 x 105.84
+``u_geometry``      244.0 to 398.4          5.4 to 111.2      154.39 x 105.84
+``u_slice2``        400.4 to 513.2          5.4 to 111.2      112.86 x 105.84, MY
+``u_slice3``        515.2 to 628.1          5.4 to 111.2      112.86 x 105.84, MY
+==================  ======================  ================  ======================
 
-Across the die, 12 + 5 x 2 + 4 x 107.5 + 130 = 582 um, and from south to north, 5 + 106 + 5 = 116 um. The scripts snap every edge to the 0.27 um rows, the 0.054 um sites and the 0.048 um M5 tracks, which moves these figures by a fraction of a micron. Slices 0 and 1 are placed in R0 and slices 2 and 3 mirrored (MY), so that the parent pins of every slice lie at its end nearest the centre.
+The first cut of the plan had slices of 107.5 um and geometry of 130 um. The first synthesis (run R05) needed more: the slice's 3,860 flops take 1,407 um² as scan flops, and geometry's 256-entry command queue alone holds 3,904 of its 5,985 flops. The scripts size each partition from its synthesized netlist (``make outline``) and snap every edge to the 0.27 um rows, the 0.054 um sites and the 0.048 um M5 tracks. Slices 0 and 1 are placed in R0 and slices 2 and 3 mirrored (MY), so that the parent pins of every slice lie at its end nearest the centre.
 
 Utilization
 ~~~~~~~~~~~
 
-The outlines are sized for 53% utilization in a slice and 52% in geometry, counting logic cells, spares, taps, hold and repair buffers and macros against the outline. Logic cells are taken at 0.13 um² each and spares at 2.5% of the logic area. A tap (TAPCELL_ASAP7_75t_R, 0.029 um²) stands every 50 um along each row, offset by 25 um in alternate rows, and at each end of every row segment. The buffers come from about five hold buffers on each macro input (75 inputs on a 256x64 macro, 43 and 45 on the smaller ones), taken at the size of BUFx2 (0.073 um²). That count rests on the macros' typical-only timing views, so the utilization figures are estimates, and you recompute them from the first synthesis and again from the first full pass.
+The outlines are sized for 53% utilization in a slice and 52% in geometry, counting cells, spares, taps, hold and repair buffers and macros against the outline. Flops count as the scan flops that replace them, spares as 2.5% of the cell area, and the buffers as about five hold buffers on each macro input (1,500 in a slice and 2,600 in geometry) at the size of BUFx2. That buffer count rests on the macros' typical-only timing views, so the figures are estimates, and you recompute them from the first full pass.
 
-=========================  ===============================  ===============================
-Item                       ``opu_slice`` (um²)              ``opu_geometry`` (um²)
-=========================  ===============================  ===============================
-Outline                    107.5 x 106 = 11,395             130 x 106 = 13,780
-Macros                     4 x 702.2 = 2,809                4 x 351.1 + 8 x 375.1 = 4,405
-Logic cells                23,000 x 0.13 = 2,990            18,500 x 0.13 = 2,405
-Spares at 2.5%             75                               60
-Taps                       about 1,420 cells, 41            about 2,720 cells, 79
-Hold and repair buffers    1,500 x 0.073 = 109              2,600 x 0.073 = 190
-Total                      6,024                            7,139
-Utilization (estimate)     52.9%                            51.8%
-Target                     53%                              52%
-=========================  ===============================  ===============================
+===========================  ===============================  ===============================
+Item                         ``opu_slice`` (um²)              ``opu_geometry`` (um²)
+===========================  ===============================  ===============================
+Outline                      112.86 x 105.84 = 11,945         154.39 x 105.84 = 16,341
+Macros                       4 x 702.2 = 2,809                4 x 351.1 + 8 x 375.1 = 4,405
+Cells, flops as scan flops   3,134 (20,605 cells)             3,631 (20,561 cells)
+Spares at 2.5%               78                               91
+Taps                         about 1,500 cells, 43            about 1,970 cells, 58
+Hold and repair buffers      1,500 x 0.073 = 109              2,600 x 0.073 = 190
+Total                        6,173                            8,375
+Utilization (estimate)       51.7%                            51.3%
+Target                       53%                              52%
+===========================  ===============================  ===============================
+
+Placed with repair buffers, the slice reads 51.2% and geometry 50.4% (runs R08 and R09). The spares and the hold buffers of the clock tree stage bring both close to their targets.
 
 Macros
 ~~~~~~
@@ -232,20 +234,20 @@ Each macro stands flush with a partition edge, because short rows beside a macro
 ``opu_slice``                      Position (um)               Orient  Pins face
 =================================  ==========================  ======  =========
 Gather buffer 0, banks 0 and 1     x = 0, y = 0 and 42         MY      east
-Gather buffer 1, banks 0 and 1     x = 90.78, y = 0 and 42     R0      west
+Gather buffer 1, banks 0 and 1     x = 96.14, y = 0 and 42     R0      west
 =================================  ==========================  ======  =========
 
-The slice's macros stand on its south edge. Features and commands enter from the south, so level 1 and the gather reads fill the 74 um between the stacks near that edge, and the higher levels, the level queues and the level merge lie in the 22 um band above the stacks, next to the north edge where parents leave.
+The slice's macros stand on its south edge. Features and commands enter from the south, so level 1 and the gather reads fill the 79 um between the stacks near that edge, and the higher levels, the level queues and the level merge lie in the 22 um band above the stacks, next to the north edge where parents leave.
 
 =================================  ==========================  ======  =========
 ``opu_geometry``                   Position (um)               Orient  Pins face
 =================================  ==========================  ======  =========
 Key buffer A                       x = 0, y = 0 and 42         MY      east
-Level table 1                      x = 43.4, y = 0 and 42      R0      west
-Level table 2                      x = 52.3, y = 0 and 42      MY      east
-Level table 3                      x = 81.2, y = 0 and 42      R0      west
-Level table 4                      x = 90.2, y = 0 and 42      MY      east
-Key buffer B                       x = 121.64, y = 0 and 42    R0      west
+Level table 1                      x = 48.0, y = 0 and 42      R0      west
+Level table 2                      x = 56.9, y = 0 and 42      MY      east
+Level table 3                      x = 92.0, y = 0 and 42      R0      west
+Level table 4                      x = 100.9, y = 0 and 42     MY      east
+Key buffer B                       x = 146.03, y = 0 and 42    R0      west
 =================================  ==========================  ======  =========
 
 Geometry's macros also stand on its south edge, which leaves the same band of 22 um along the north edge. Level tables 1 and 2 form one island and tables 3 and 4 another, each with the backs of its two tables together, so a pair needs no channel between them. The sort engine fills the 35 um between A and the first island, next to A and to the key pins, and reaches B through the band. The segmenter, the command queue and the drain use the region between the islands (20 um), which tables 2 and 3 face, the region between the second island and B (22.6 um), which table 4 and B face, and the band. The queue's output register stands at the command pins in the middle of the south edge, and the drain's at the north edge, where the 40 drain signals leave.
@@ -259,12 +261,12 @@ The top's pins follow the data. They lie on M5 on the north and south edges and 
 Edge         Pins                                                Position
 ===========  ==================================================  =====================================================
 South        ``s_vox_tdata[64s+63:64s]``                         spread under slice s, bit 64s at the west end
-South        ``s_vox_tdata[287:256]``, ``s_vox_tvalid``,         under geometry, centred at x = 298 um
+South        ``s_vox_tdata[287:256]``, ``s_vox_tvalid``,         under geometry, centred at x = 321.2 um
              ``s_vox_tlast``, ``s_vox_tready``
-North        ``m_feat_tready``, ``m_feat_tvalid``,               at x = 298 um
+North        ``m_feat_tready``, ``m_feat_tvalid``,               above the centre of geometry, x = 321.2 um
              ``m_feat_tuser``, ``m_feat_tlast``
 North        ``m_feat_tdata[64s+63:64s]``                        at the end of slice s nearest the centre, within
-                                                                 about 15 um of x = 121.5, 231, 365 and 474.5 um
+                                                                 about 17 um of x = 127.1, 242.0, 400.4 and 515.2 um
 North        ``m_geo_*``                                         above geometry, east of the ``m_feat`` control pins
 West         ``clk``, ``rst_n``                                  at the south end, level with the south strip
 West         ``scan_en``, ``test_mode``, ``scan_in``,            above the core clock and reset
@@ -272,7 +274,7 @@ West         ``scan_en``, ``test_mode``, ``scan_in``,            above the core 
 West         ``csr_clk``, ``csr_rst_n``, register port           the northern half
 ===========  ==================================================  =====================================================
 
-Each feature lane enters under the slice that it feeds, so its fill path runs straight north through the south strip. The code and the controls enter under geometry, where the input stage control forms keys and sends the fill controls through equal pipelines to all four slices. On the north edge, the pins follow the Output merge section. The ``m_feat_tready`` net runs at most 298 - 121.5 = 176.5 um to each side, and each lane's data flops sit between it and the lane's pins, so the ready wire and the data wire of lanes 0 and 3 add up to 176.5 um, and those of lanes 1 and 2 to 67 um.
+Each feature lane enters under the slice that it feeds, so its fill path runs straight north through the south strip. The code and the controls enter under geometry, where the input stage control forms keys and sends the fill controls through equal pipelines to all four slices. On the north edge, the pins follow the Output merge section. The ``m_feat_tready`` net runs at most 321.2 - 127.1 = 194.1 um to each side, and each lane's data flops sit between it and the lane's pins, so the ready wire and the data wire of lanes 0 and 3 add up to 194 um, and those of lanes 1 and 2 to 79 um.
 
 A slice has its fill, command, credit, clock, reset and scan pins at the middle of its south edge, and its parent and parent credit pins at the east end of its north edge, which the mirrored slices 2 and 3 turn toward the centre. The lane FIFO stands above those pins. Geometry has its key pins on its south edge west of the centre, its command, credit, clock, reset and scan pins at the centre of that edge, and its drain pins at the centre of its north edge.
 
@@ -293,55 +295,46 @@ Ports                                                Direction   Clock     Outsi
 ``csr_ack``, ``csr_rdata``                           out         csr_clk   2.0 ns       2.97 ns, into 5 fF
 ===================================================  ==========  ========  ===========  ==============================
 
-Inputs are driven by BUFx4_ASAP7_75t_R. The voxel inputs need only their pin wire and the flop's setup, because the first input stage captures every cycle without an enable and stands next to its pins. The ready inputs are the tight case. ``m_feat_tready`` drives the load enable of about 260 flops (four lanes of 64 data flops and the shared valid, level and last flops) up to 176.5 um to either side of its pin, through a buffer tree of about four stages, and the enable must settle before the flops' setup within 470 ps. The outputs leave from flops next to their pins, except the lane data, whose wire to the pin shares the 176.5 um with the ready net. The register port has more than 2.9 ns for short paths inside the west strip.
+Inputs are driven by BUFx4_ASAP7_75t_R. The voxel inputs need only their pin wire and the flop's setup, because the first input stage captures every cycle without an enable and stands next to its pins. The ready inputs are the tight case. ``m_feat_tready`` drives the load enable of about 260 flops (four lanes of 64 data flops and the shared valid, level and last flops) up to 194 um to either side of its pin, through a buffer tree of about four stages, and the enable must settle before the flops' setup within 470 ps. The outputs leave from flops next to their pins, except the lane data, whose wire to the pin shares the 194 um with the ready net. The register port has more than 2.9 ns for short paths inside the west strip.
 
 Partition budgets
 -----------------
 
-Every partition signal is registered on the sending side, so each crossing is one path from a register to a register, shared between the sending partition, the top's wire in a strip and the receiving partition. The budgets are derived from the top floorplan above, from the position of each strip register and the length of its wire to the partition pin. They are not yet derived, and every cell that reads pending is filled in when they are.
+Every partition port is registered on the far side, in the top's south or north strip, within a few micrometres of the partition edge, because the input lanes, the broadcast pipeline and the output lanes sit under or over the partition that they serve. The budget at a partition port is therefore the time that the top needs for one register, one buffer and a short wire, plus the latency difference that the clock tree may leave between the top's registers and the partition's registers. The figures are for the SS corner in LVT.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 40 10 14 14
+=====================================  ==========  ===============================================
+Term                                   Time (ps)   Source
+=====================================  ==========  ===============================================
+SDFHx2 clock to QN, 6 to 12 fF         77 to 95    SEQ LVT SS Liberty, clock slew 20 to 40 ps
+BUFx4 in the strip                     25 to 30    INVBUF LVT SS Liberty
+Wire of 40 um on M2 to M4              5           platform wire model
+SDFH setup                             22 to 27    data slew 20 to 40 ps
+Latency difference, top to partition   30          the specification's port skew limit
+=====================================  ==========  ===============================================
 
-   * - Partition
-     - Ports
-     - Edge
-     - Input delay
-     - Output delay
-   * - ``opu_slice``
-     - ``fill_*``, ``cmd_*``, ``par_credit``, ``rst``
-     - south, north
-     - pending
-     -
-   * - ``opu_slice``
-     - ``cmd_credit``, ``par_*``
-     - south, north
-     -
-     - pending
-   * - ``opu_geometry``
-     - ``key_*``, ``cmd_credit``, ``feat_tile_done``, ``geo_ready``, ``rst``
-     - south, north
-     - pending
-     -
-   * - ``opu_geometry``
-     - ``load_credit``, ``cmd_*``, ``geo_*``
-     - south, north
-     -
-     - pending
+An input path spends about 95 + 30 + 5 = 130 ps in the top, 140 ps with the 5% derate, and the partition's registers may be clocked up to 30 ps earlier, which makes 170 ps. An output path spends about 5 + 30 + 27 = 62 ps in the top, 95 ps with the derate and the latency difference. Both are rounded up to 200 ps, a fifth of the period, which leaves the partition 770 ps after the 30 ps setup uncertainty. The hold side is 0 ps, since the earliest top arrival (clock to QN at FF, about 20 ps) roughly cancels the latency difference. In shift mode the same fraction of the 10 ns period gives 2,000 ps.
+
+==================  ======  =========  ==========  =======================  ======
+Partition ports     Mode    Input      Output      Driver                   Load
+==================  ======  =========  ==========  =======================  ======
+all but ``clk``     func    0 / 200    0 / 200     BUFx4_ASAP7_75t_R        5 fF
+all but ``clk``     shift   0 / 2000   0 / 2000    BUFx4_ASAP7_75t_R        5 fF
+==================  ======  =========  ==========  =======================  ======
+
+Input and output figures are the minimum and maximum delays in ps, counted from the partition's mean clock arrival. They hold for both partitions on both edges.
 
 Clock tree
 ----------
 
-The core clock enters at the south end of the west edge and runs east along the south strip on M6, the upper horizontal layer, to a split buffer at x = 298 um. That point lies below the centre of geometry, which is also the centre of the partition row, and not below the die centre at 291 um, because the west strip lies on one side only. From the split a symmetric trunk feeds geometry, then slices 1 and 2, then slices 0 and 3, each at the clock pin in the middle of its south edge. Each partition builds its own tree from that pin.
+The core clock enters at the south end of the west edge and runs east along the south strip on M6, the upper horizontal layer, to a split buffer at x = 321.2 um. That point lies below the centre of geometry, which is also the centre of the partition row, and not below the die centre at 314.2 um, because the west strip lies on one side only. From the split a symmetric trunk feeds geometry, then slices 1 and 2, then slices 0 and 3, each at the clock pin in the middle of its south edge. Each partition builds its own tree from that pin.
 
 =================  ======================  ====================  ===================
 Branch             Partition pin x (um)    From the split (um)   From ``clk`` (um)
 =================  ======================  ====================  ===================
-Spine                                      0                     298
-``u_geometry``     298                     about 3               301
-Slices 1 and 2     177.25 and 418.75       120.75                419
-Slices 0 and 3     67.75 and 528.25        230.25                528
+Spine                                      0                     321.2
+``u_geometry``     321.2                   about 3               324
+Slices 1 and 2     185.5 and 456.8         135.7                 457
+Slices 0 and 3     70.7 and 571.6          250.5                 572
 =================  ======================  ====================  ===================
 
 The branches of each pair are mirror images, so slices 1 and 2 see the same wire, as do slices 0 and 3, and mirroring slices 2 and 3 leaves their clock pins where they were. The tree builder pads the shorter branches with buffers until every partition pin sees the same arrival as slices 0 and 3. The top's registers take their clock from taps on the trunk whose delay is tuned to each partition's own insertion delay, so a strip register sees the same latency as the partition registers it talks to. The partitions' insertion delays include the macros' clock pins, whose views are typical only, so the tuned tap delays are estimates until sign-off timing confirms them. The flat timing script reports the latency at the registers of every partition and of the top.
@@ -373,17 +366,17 @@ Level               Squares                With rows  One set a square       2 t
 ==================  =====================  =========  =====================  ====================  ========================
 ``opu_slice``       5 x 5 = 25             22         22 x 0.71 = 15.7 um²   59.8 to 89.7 um²      74.8 um², 2.5%
 ``opu_geometry``    6 x 5 = 30             27         27 x 0.71 = 19.2 um²   48.1 to 72.2 um²      about 60 um², 2.5%
-``opu_top``         24 + 24 + 5 = 53       53         33.6 um²               23.4 to 35.1 um²      33.6 um², 2.9%
+``opu_top``         26 + 26 + 5 = 57       57         57 x 0.9 = 51.3 um²    44 to 66 um²          51.3 um², 2.3%
 ==================  =====================  =========  =====================  ====================  ========================
 
 The partitions plan 2.5%, so that their cell area can grow by a quarter or shrink by a sixth before the share leaves the range. In a slice, gather buffer 1 covers the last column of squares up to y = 75 um, and in geometry key buffer B does the same, which removes three squares from each. The grid follows the slice's own outline, so the mirrored slices count alike.
 
-The top has rows only in its three strips, which keeps its squares to 53 and its spares to about 2.9% of its 1,170 um² of cells (9,000 cells). If the measured share still exceeds 3%, it stands as an open miss with its figure.
+The top has rows only in its three strips, which keeps its squares to 57. Its cells came to about 2,200 um² at the first synthesis (13,600 cells, mostly the flops of the lane FIFOs and register slices), not the 1,170 um² of the first plan, so one set of 0.63 um² a square would be only 1.6%. The top therefore uses a set of about 0.9 um² a square (two INVx1, two NAND2xp33, two NOR2xp33, one AOI21xp33, one XOR2xp5 and the SDFHx1), about 2.3% of its cells. If the measured share leaves the range of 2 to 3%, it stands as an open miss with its figure.
 
 The spares cluster where the B1 changes land:
 
 * In each slice, the balance above one set a square (about 59 um²) lies in the squares over the level-1 reducer lanes, in the middle of the slice near its south edge, with XOR2, AOI22 and OAI22 gates among them. Change 1 makes ``round_up_q`` of each of the eight level-1 lanes load 0 instead of bit 13 of the product.
-* In the top, the three squares of the south strip below the centre of geometry hold the input stage control, where ``voxel_overflow`` sets the new flag, and three squares of the west strip hold the register file and the read data register, where the flag is cleared and read. These six squares use two INVx1, two NAND2xp33 and two NOR2xp33 with the flop (0.69 um²), and the other 47 the smallest set, for 47 x 0.63 + 6 x 0.69 = 33.6 um². Change 2 needs one flop and about a dozen two-input gates.
+* In the top, the three squares of the south strip below the centre of geometry hold the input stage control, where ``voxel_overflow`` sets the new flag, and three squares of the west strip hold the register file and the read data register, where the flag is cleared and read. These six squares take a second set each. Change 2 needs one flop and about a dozen two-input gates.
 * Geometry takes no change, and its spares spread evenly at about three sets a square.
 
 Scan

@@ -55,3 +55,18 @@ all. Geometry's worst path runs through the exclusive prefix of the bucket point
 13 and 14 loads, then a carry that ABC mapped as a chain of seven MAJ gates because the path had room, 15
 cells and 761 ps. Neither needs an RTL change at placement. A memory macro for the command queue would
 still save geometry about a sixth of its outline.
+
+Pooling depth
+-------------
+
+The same RTL was synthesized with LEVELS set to 3 and to 5 in a copy of the package, partitions only, to choose the depth that comes nearest 120,000 placed cells. The top's own logic barely depends on the depth and is taken at its LEVELS = 4 count. Placed totals for 3 and 5 are scaled from the measured ratio of placed to synthesized cells at 4 (124,194 / 116,584 = 1.065).
+
+=======  ============  ============  ============  ====================  =====================
+LEVELS   Slice         Geometry      Top           Synthesized total     Placed total
+=======  ============  ============  ============  ====================  =====================
+3        17,707        19,642        13,603        104,073               about 110,900
+4        20,605        20,561        13,603        116,584               124,194 (R08 to R10)
+5        23,548        21,486        13,603        129,281               about 137,700
+=======  ============  ============  ============  ====================  =====================
+
+LEVELS stays at 4, which lies 4,200 cells from 120,000, against 9,100 for three levels and 17,700 for five.

@@ -9,3 +9,7 @@ R07,opu_top,synthesis,integrated,,,,,,13603,,,R05_outlines.rst
 R08,opu_slice,placement,integrated,173.2,0.0,-2.8,,,21433,3250.3,51.18,R05_outlines.rst
 R09,opu_geometry,placement,integrated,176.2,0.0,-13.5,,,22792,3769.5,50.42,R05_outlines.rst
 R10,opu_top,placement,integrated,198.5,0.0,3.9,,,15670,2848.6,91.86,R10_top.rst
+R11,opu_slice,synthesis,LEVELS 3,,,,,,17707,,,R05_outlines.rst
+R12,opu_geometry,synthesis,LEVELS 3,,,,,,19642,,,R05_outlines.rst
+R13,opu_slice,synthesis,LEVELS 5,,,,,,23548,,,R05_outlines.rst
+R14,opu_geometry,synthesis,LEVELS 5,,,,,,21486,,,R05_outlines.rst
