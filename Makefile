@@ -6,7 +6,8 @@ PYTHON ?= /usr/bin/python3
 export PYTHON
 
 # Settings come from the level's own file, never from the environment of a make for another level
-SETTINGS := SYNTH_% FLOORPLAN_% GRID_% GLOBAL_% PLACE_% VIEWS_% ROUTING_% REPORT_% CHECK_ASYNC_INPUTS
+SETTINGS := SYNTH_% FLOORPLAN_% GRID_% GLOBAL_% SPARE_% PLACE_% STITCH_% CTS_% ROUTE_% FINAL_% VIEWS_% ROUTING_% \
+  REPORT_% CHECK_ASYNC_INPUTS
 $(foreach v,$(filter $(SETTINGS),$(.VARIABLES)),$(if $(filter environment,$(origin $(v))),$(eval undefine $(v))))
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,8 +17,8 @@ B := build/$(LEVEL)
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: FORCE synth floorplan global place views place-all check-flow check-floorplan check-floorplan-selftest \
-  ci-flow early outline test test-model
+.PHONY: FORCE synth floorplan global place cts route final views place-all final-all signoff check-flow check-floorplan \
+  check-floorplan-selftest ci-flow early outline test test-model
 
 # Kit views, LVT first
 FLAVOURS := LVT RVT SLVT
@@ -72,7 +73,7 @@ export MACRO_LEFS := $(foreach m,$(LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $
 export MACRO_LIBS_SLOW := $(MACRO_LIBS) $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p)_SS.lib)
 export MACRO_LIBS_FAST := $(MACRO_LIBS) $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p)_FF.lib)
 
-export LEVEL THREADS
+export LEVEL THREADS LEVEL_MACROS
 export $(filter $(SETTINGS),$(.VARIABLES))
 export BUILD_DIR := $(B)
 export REPORT_DIR := $(B)/reports
@@ -94,8 +95,8 @@ stamp = @mkdir -p $(B)/stamps && STAMP_SETTINGS='$(call settings,$(1))' scripts/
 define openroad_stage
 @mkdir -p $(B)/logs $(B)/reports
 @echo "== $(LEVEL): $(notdir $@)"
-INPUT=$(1) OUTPUT=$@ $(OPENROAD) -log $(B)/logs/$(2).log flow/$(2).tcl
-@scripts/check_log.sh $(B)/logs/$(2).log
+INPUT=$(1) OUTPUT=$@ $(OPENROAD) -log $(B)/logs/$(or $(3),$(2)).log flow/$(2).tcl
+@scripts/check_log.sh $(B)/logs/$(or $(3),$(2)).log
 endef
 
 # Stages
@@ -132,20 +133,78 @@ $(B)/stamps/global: $(B)/2_3_grid.odb $(PARTITION_VIEWS) FORCE
 $(B)/3_1_global.odb: $(B)/stamps/global
 	$(call openroad_stage,$(B)/2_3_grid.odb,global_place)
 
-$(B)/stamps/place: $(B)/3_1_global.odb FORCE
+$(B)/stamps/spares: $(B)/3_1_global.odb FORCE
+	$(call stamp,SPARE_% FLOORPLAN_SPARE_PCT SCAN_ENABLE_PORT,flow/spares.tcl flow/common.tcl $<)
+
+$(B)/3_2_spares.odb: $(B)/stamps/spares
+	$(call openroad_stage,$(B)/3_1_global.odb,spares)
+
+$(B)/stamps/place: $(B)/3_2_spares.odb FORCE
 	$(call stamp,PLACE_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS,flow/place.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 
 $(B)/3_place.odb: $(B)/stamps/place
-	$(call openroad_stage,$(B)/3_1_global.odb,place)
+	$(call openroad_stage,$(B)/3_2_spares.odb,place)
 
-$(B)/stamps/report: $(B)/3_place.odb FORCE
-	$(call stamp,ROUTING_LAYERS REPORT_%,flow/report.tcl flow/common.tcl scripts/layout_png.py $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+$(B)/stamps/stitch: $(B)/3_place.odb FORCE
+	$(call stamp,STITCH_% PLACE_PORT_BUFFER,flow/stitch.tcl flow/common.tcl $<)
 
-$(B)/reports/3_place.metrics: $(B)/stamps/report
-	$(call openroad_stage,$(B)/3_place.odb,report)
+$(B)/3_3_stitch.odb: $(B)/stamps/stitch
+	$(call openroad_stage,$(B)/3_place.odb,stitch)
+
+$(B)/stamps/cts: $(B)/3_3_stitch.odb FORCE
+	$(call stamp,CTS_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS LEVEL_MACROS,flow/cts.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+
+$(B)/4_cts.odb: $(B)/stamps/cts
+	$(call openroad_stage,$(B)/3_3_stitch.odb,cts)
+
+$(B)/stamps/global_route: $(B)/4_cts.odb FORCE
+	$(call stamp,ROUTE_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_CLOCK_NDR CTS_HOLD_MARGIN PLACE_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS,flow/global_route.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+
+$(B)/5_1_grt.odb: $(B)/stamps/global_route
+	$(call openroad_stage,$(B)/4_cts.odb,global_route)
+
+$(B)/stamps/detail_route: $(B)/5_1_grt.odb FORCE
+	$(call stamp,ROUTE_END_ITERATION ROUTING_LAYERS,flow/detail_route.tcl flow/common.tcl $<)
+
+$(B)/5_2_route.odb: $(B)/stamps/detail_route
+	$(call openroad_stage,$(B)/5_1_grt.odb,detail_route)
+
+$(B)/stamps/fill: $(B)/5_2_route.odb FORCE
+	$(call stamp,FINAL_FILL_CELLS,flow/fill.tcl flow/common.tcl $<)
+
+$(B)/5_3_fill.odb: $(B)/stamps/fill
+	$(call openroad_stage,$(B)/5_2_route.odb,fill)
+
+$(B)/stamps/final: $(B)/5_3_fill.odb FORCE
+	$(call stamp,STITCH_CHAINS FINAL_FILL_CELLS,flow/final.tcl flow/common.tcl $<)
+
+$(B)/6_final.odb: $(B)/stamps/final
+	$(call openroad_stage,$(B)/5_3_fill.odb,final)
+
+# Stream the routed DEF with the kit's cells and the partitions' layouts; memories have none
+GDS_FILES := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+  $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/6_final.gds)
+
+$(B)/6_final.gds: $(B)/6_final.odb scripts/stream_gds.py
+	@echo "== $(LEVEL): $(notdir $@)"
+	klayout -zz -r scripts/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$(LEVEL) \
+	  -rd def_file=$(B)/6_final.def -rd out=$@ -rd allow_empty="fakeram" \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -rd gds="$(abspath $(GDS_FILES))" \
+	  > $(B)/logs/stream_gds.log 2>&1 || { tail -20 $(B)/logs/stream_gds.log; exit 1; }
+	@tail -1 $(B)/logs/stream_gds.log
+
+# Reports of a stage: slack, area, spares, clocks, routing, and a picture
+define stage_report
+$(B)/stamps/report_$(1): $(B)/$(1).odb FORCE
+	$$(call stamp,ROUTING_LAYERS REPORT_% SPARE_SQUARE,flow/report.tcl flow/common.tcl scripts/layout_png.py $$< $$(SDC_FILES) $$(MACRO_LIBS_SLOW) $$(MACRO_LIBS_FAST))
+
+$(B)/reports/$(1).metrics: $(B)/stamps/report_$(1)
+	$$(call openroad_stage,$(B)/$(1).odb,report,report_$(1))
+endef
+$(foreach stage,3_place 4_cts 6_final,$(eval $(call stage_report,$(stage))))
 
 ifneq ($(VIEWS_SOURCE),)
-# Views of a placed partition for the top: abstract LEF, and Liberty written one corner to a session
+# Views of a routed partition for the top: abstract LEF, and Liberty written one corner to a session
 $(B)/stamps/views: $(B)/$(VIEWS_SOURCE) FORCE
 	$(call stamp,VIEWS_% ROUTING_LAYERS,flow/views.tcl flow/common.tcl $< $(SDC_FILES))
 
@@ -171,12 +230,29 @@ synth: $(B)/1_synth.v
 floorplan: $(B)/2_3_grid.odb
 global: $(B)/3_1_global.odb
 place: $(B)/reports/3_place.metrics
+cts: $(B)/reports/4_cts.metrics
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.gds $(B)/reports/6_final.metrics
 views: $(B)/views/$(LEVEL).lef
 
 place-all:
 	$(MAKE) LEVEL=opu_slice place
 	$(MAKE) LEVEL=opu_geometry place
 	$(MAKE) LEVEL=opu_top place
+
+# Partitions first: the top reads their views and layouts
+final-all:
+	$(MAKE) LEVEL=opu_slice final views
+	$(MAKE) LEVEL=opu_geometry final views
+	$(MAKE) LEVEL=opu_top final
+
+# Every level to GDS, then sign-off, partitions first, since the top's levels check reads their runs
+signoff: final-all
+	for level in $(ALL_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks own-checks-selftest || status=1; \
+	exit $${status:-0}
 
 # Flow checks on a stage's database: constraints, macros and supplies
 CHECK_STAGE ?= 3_place
@@ -238,5 +314,86 @@ test-early-opu_slice:
 
 test-early-%:
 	$(MAKE) --no-print-directory LEVEL=$* EARLY_STAGE=1_synth.v early
+
+# Project checks that sign-off does not make, each with a self-test on a bad input
+CHECKS_DIR ?= build/checks
+.PHONY: own-checks own-checks-selftest check-fourstate check-slvt-share check-flat-timing check-scan-shift \
+  check-fourstate-selftest check-slvt-share-selftest check-flat-timing-selftest check-scan-shift-selftest
+
+check-fourstate:
+	$(PYTHON) scripts/fourstate rtl synth $(if $(wildcard build/opu_top/6_final.v),final) --work $(CHECKS_DIR)/fourstate
+
+check-slvt-share:
+	$(PYTHON) scripts/slvt_share
+
+check-flat-timing:
+	OUT=$(CHECKS_DIR)/flat_timing THREADS=$(THREADS) scripts/flat_timing
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift --work $(CHECKS_DIR)/scan_shift
+
+own-checks:
+	status=0; \
+	for check in check-fourstate check-slvt-share check-flat-timing check-scan-shift; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+# Each check must fail on its bad input, for the reason planted there
+check-fourstate-selftest:
+	rm -rf $(CHECKS_DIR)/reset_removed && mkdir -p $(CHECKS_DIR) && cp -r rtl $(CHECKS_DIR)/reset_removed
+	patch -s -d $(CHECKS_DIR)/reset_removed -p1 < tests/cases/fourstate/remove_reset.patch
+	@if $(PYTHON) scripts/fourstate rtl --rtl $(CHECKS_DIR)/reset_removed --work $(CHECKS_DIR)/fourstate_selftest \
+	  > $(CHECKS_DIR)/fourstate_selftest.log; then \
+	  echo "Self-test: the four-state run passed RTL with a reset removed"; exit 1; \
+	fi
+	@grep -q "FAIL .* m_geo_tvalid is x" $(CHECKS_DIR)/fourstate_selftest.log || \
+	  { echo "Self-test: the four-state run did not report the unknown m_geo_tvalid"; exit 1; }
+	@echo "Self-test: the four-state run found the unknown output"
+
+check-slvt-share-selftest:
+	@if $(PYTHON) scripts/slvt_share tests/cases/slvt_share/over_limit.v; then \
+	  echo "Self-test: the SLVT share passed a netlist over the limit"; exit 1; \
+	fi
+	@echo "Self-test: the SLVT share failed the netlist over the limit"
+
+# Drop one net in fifty from geometry's parasitics, in a copy of every level's netlist and parasitics
+FLAT_SELFTEST := $(CHECKS_DIR)/flat_timing_selftest
+check-flat-timing-selftest:
+	mkdir -p $(CHECKS_DIR)
+	-OUT=$(CHECKS_DIR)/flat_timing THREADS=$(THREADS) scripts/flat_timing > $(CHECKS_DIR)/flat_timing.log
+	@for level in opu_slice opu_geometry opu_top; do \
+	  from=$(CHECKS_DIR)/flat_timing/$$level; \
+	  if [ -f build/$$level/6_final.spef ]; then from=build/$$level/6_final; fi; \
+	  mkdir -p $(FLAT_SELFTEST)/$$level && cp $$from.v $(FLAT_SELFTEST)/$$level/6_final.v && \
+	    cp $$from.spef $(FLAT_SELFTEST)/$$level/6_final.spef || exit 1; \
+	done
+	$(PYTHON) -c 'import sys; p = sys.argv[1]; parts = open(p).read().split("\n*D_NET"); \
+	  open(p, "w").write("\n*D_NET".join(parts[:1] + [q for i, q in enumerate(parts[1:]) if i % 50 != 7]))' \
+	  $(FLAT_SELFTEST)/opu_geometry/6_final.spef
+	@if BUILD=$(FLAT_SELFTEST) OUT=$(FLAT_SELFTEST)/out THREADS=$(THREADS) scripts/flat_timing \
+	  > $(FLAT_SELFTEST).log; then \
+	  echo "Self-test: flat timing passed parasitics with nets missing"; exit 1; \
+	fi
+	@grep -q "FAIL .* loaded nets have no parasitics" $(FLAT_SELFTEST).log || \
+	  { echo "Self-test: flat timing did not report the missing parasitics"; exit 1; }
+	@echo "Self-test: flat timing found the nets without parasitics"
+
+check-scan-shift-selftest:
+	$(PYTHON) scripts/scan_shift tests/cases/scan_shift/chain_good.v --top chain_top --chains 3 --clocks clk \
+	  --high "scan_en test_mode" --work $(CHECKS_DIR)/scan_good
+	@for case in broken held; do \
+	  if $(PYTHON) scripts/scan_shift tests/cases/scan_shift/chain_$$case.v --top chain_top --chains 3 --clocks clk \
+	    --high "scan_en test_mode" --work $(CHECKS_DIR)/scan_$$case > $(CHECKS_DIR)/scan_$$case.log; then \
+	    echo "Self-test: the scan shift passed chain_$$case.v"; exit 1; \
+	  fi; \
+	done
+	@grep -q "FAIL chain from scan_in\[0\] ends after 1 flops" $(CHECKS_DIR)/scan_broken.log || \
+	  { echo "Self-test: the scan shift did not find the broken chain"; exit 1; }
+	@grep -q "FAIL chain scan_in\[0\]: .* bits wrong" $(CHECKS_DIR)/scan_held.log || \
+	  { echo "Self-test: the scan shift did not find the flop held in capture"; exit 1; }
+	@echo "Self-test: the scan shift found the broken chain and the held flop"
+
+own-checks-selftest: check-fourstate-selftest check-slvt-share-selftest check-flat-timing-selftest \
+  check-scan-shift-selftest
 
 FORCE:

@@ -8,8 +8,10 @@ set_wire_models
 set_layers
 set_repair_cells
 
-# Place for timing, with room between cells for the buffers that repair adds
-global_placement -timing_driven -density $::env(GLOBAL_DENSITY) \
+# Place for timing, with room between cells for the buffers that repair adds, and where the level's wiring
+# overflows the routes, for routability too
+set routability [expr {$::env(GLOBAL_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(GLOBAL_DENSITY) \
   -pad_left $::env(GLOBAL_PADDING) -pad_right $::env(GLOBAL_PADDING)
 
 # Join new cells to the supplies

@@ -39,14 +39,54 @@ GRID_MACRO_CONNECTIONS = {M4 M5}
 # global placement
 GLOBAL_DENSITY = 0.62
 GLOBAL_PADDING = 1
+GLOBAL_ROUTABILITY = 0
+
+# spare cells
+SPARE_SQUARE = 25
+SPARE_CLOCK = clk
+SPARE_TIE = TIELOx1_ASAP7_75t_L
+SPARE_TIE_PIN = L
+SPARE_SQUARE_CELLS = NAND2xp33_ASAP7_75t_L NAND2xp33_ASAP7_75t_L NOR2xp33_ASAP7_75t_L NOR2xp33_ASAP7_75t_L \
+  AOI21xp33_ASAP7_75t_L INVx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+SPARE_CLUSTER_CELLS = XOR2xp5_ASAP7_75t_L AOI22xp33_ASAP7_75t_L OAI22xp33_ASAP7_75t_L NAND2xp33_ASAP7_75t_L \
+  NOR2xp33_ASAP7_75t_L INVx1_ASAP7_75t_L
+SPARE_CLUSTERS = \
+  {u_cascade.g_mean\[0\]*} \
+  {u_cascade.g_mean\[1\]*} \
+  {u_cascade.g_mean\[2\]*} \
+  {u_cascade.g_mean\[3\]*} \
+  {u_cascade.g_mean\[4\]*} \
+  {u_cascade.g_mean\[5\]*} \
+  {u_cascade.g_mean\[6\]*} \
+  {u_cascade.g_mean\[7\]*}
 
 # repair and detailed placement
 PLACE_PORT_BUFFER = BUFx4_ASAP7_75t_L
 PLACE_SLEW_MARGIN = 20
 PLACE_CAP_MARGIN = 20
 
+# scan stitching
+STITCH_BAND = 5.4
+STITCH_CHAINS = {clk scan_in scan_out}
+
+# clock tree and timing repair
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_MACRO_CLOCK_PIN = clk
+CTS_HOLD_MARGIN = 5
+CTS_MACRO_INSERTION = 1
+
+# routing
+ROUTE_ADJUSTMENT = 0.25
+ROUTE_CONGESTION_ITERATIONS = 50
+ROUTE_END_ITERATION = 3
+ROUTE_CLOCK_NDR = 1
+
+# fill
+FINAL_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 # views for the top
-VIEWS_SOURCE = 3_place.odb
+VIEWS_SOURCE = 6_final.odb
 
 # flow checks: inputs that only a set_max_delay bounds
 CHECK_ASYNC_INPUTS =

@@ -21,11 +21,21 @@ foreach lib [concat $::env([dict get $libraries $corner]) $::env(MACRO_LIBS)] {
 }
 read_db $::env(INPUT)
 
-# Constraints without port drivers, whose delay write_timing_model would add to every arc
+# Constraints without port drivers, whose delay write_timing_model would add to every arc; a routed source
+# brings its extracted wires and its clock tree
 set ::timing_view 1
-read_constraints func
-set_wire_models
-set_layers
-estimate_parasitics -placement
+set spef [file rootname $::env(INPUT)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints func
+  # Read the wires again, since the constraints' loads came after them
+  read_spef $spef
+} else {
+  read_constraints func
+  set_wire_models
+  set_layers
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 puts "Wrote $views/${level}_$corner.lib"

@@ -70,3 +70,20 @@ LEVELS   Slice         Geometry      Top           Synthesized total     Placed 
 =======  ============  ============  ============  ====================  =====================
 
 LEVELS stays at 4, which lies 4,200 cells from 120,000, against 9,100 for three levels and 17,700 for five.
+
+Flat timing (R23)
+-----------------
+
+``scripts/flat_timing`` linked the placed netlists of all three levels (120,593 instances, four slices and geometry under the top) with parasitics estimated from placement, and timed them flat with the top's functional constraints, at SS for setup and FF for hold, with ideal clocks.
+
+======================================  ==============================================================
+Figure                                  Value
+======================================  ==============================================================
+Setup WNS, TNS at SS                    +173.2 ps, 0 (inside ``u_slice0``'s mean unit)
+Worst setup path across a boundary      +526.4 ps (``u_slice1`` ``par_valid`` to the top's output merge)
+Hold WNS, TNS at FF                     -13.5 ps, -530.6 ps (geometry's level-table data inputs)
+Worst hold path across a boundary       +33.4 ps (top reset register to ``u_slice2``)
+======================================  ==============================================================
+
+Setup is flat within the period at every level, with the same worst path as the slice alone. The hold misses lie at the memories' 50 ps hold time inside geometry, before the clock tree and hold repair, so they are expected here and stand as an open item until the routed levels are timed flat.
+

@@ -9,7 +9,16 @@ R07,opu_top,synthesis,integrated,,,,,,13603,,,R05_outlines.rst
 R08,opu_slice,placement,integrated,173.2,0.0,-2.8,,,21433,3250.3,51.18,R05_outlines.rst
 R09,opu_geometry,placement,integrated,176.2,0.0,-13.5,,,22792,3769.5,50.42,R05_outlines.rst
 R10,opu_top,placement,integrated,198.5,0.0,3.9,,,15670,2848.6,91.86,R10_top.rst
-R11,opu_slice,synthesis,LEVELS 3,,,,,,17707,,,R05_outlines.rst
-R12,opu_geometry,synthesis,LEVELS 3,,,,,,19642,,,R05_outlines.rst
-R13,opu_slice,synthesis,LEVELS 5,,,,,,23548,,,R05_outlines.rst
-R14,opu_geometry,synthesis,LEVELS 5,,,,,,21486,,,R05_outlines.rst
+R11,opu_slice,clock tree,integrated,117.2,0.0,2.8,,,25029,3622.2,54.32,R11_slice_route.rst
+R12,opu_slice,global route,integrated,89.8,0.0,0.4,0,,,,,R11_slice_route.rst
+R13,opu_slice,detailed route (3 of 30 iterations),integrated,,,,,2658,,,,R11_slice_route.rst
+R14,opu_slice,GDS (4 route iterations),integrated,114.5,0.0,-0.0,0,1533,25464,3654.1,54.59,R11_slice_route.rst
+R15,opu_geometry,clock tree,integrated,140.7,0.0,-13.9,,,28103,4383.8,54.21,R12_geometry_congestion.rst
+R16,opu_geometry,global route (failed),integrated,,,,15557,,,,,R12_geometry_congestion.rst
+R17,opu_geometry,global route (failed),integrated,101.7,0.0,-20.8,13230,,,,,R12_geometry_congestion.rst
+R18,opu_top,clock tree (failed),integrated,,,,,,,,,R13_top_clock_tree.rst
+R19,opu_slice,synthesis,LEVELS 3,,,,,,17707,,,R05_outlines.rst
+R20,opu_geometry,synthesis,LEVELS 3,,,,,,19642,,,R05_outlines.rst
+R21,opu_slice,synthesis,LEVELS 5,,,,,,23548,,,R05_outlines.rst
+R22,opu_geometry,synthesis,LEVELS 5,,,,,,21486,,,R05_outlines.rst
+R23,all levels,flat timing (placement estimate),integrated,173.2,0.0,-13.5,,,120593,,,R05_outlines.rst

@@ -1,0 +1,55 @@
+# Global route
+
+source $::env(FLOW_DIR)/common.tcl
+read_stage
+set ::clock_tree_built 1
+read_constraints func
+free_scan_controls
+set_wire_models
+set_layers
+set_repair_cells
+
+# Leave a share of each layer's tracks to the detailed router
+lassign $::env(ROUTING_LAYERS) bottom top
+set_global_routing_layer_adjustment $bottom-$top $::env(ROUTE_ADJUSTMENT)
+
+# Route clocks at plain spacing where the level's gated trees leave no room for the tree's wider rule
+if {!$::env(ROUTE_CLOCK_NDR)} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Non-default rules taken off $cleared clock nets"
+}
+
+pin_access
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $::env(REPORT_DIR)/5_1_grt.congestion.rpt -verbose
+
+# Judge timing on the routes before the detailed router commits them
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair what the routes broke, and route the changed nets again
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
+repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_grt.incremental.rpt
+check_placement -verbose
+
+# Diodes where a net breaks the antenna rules
+repair_antennas -iterations 3 -ratio_margin 10
+check_antennas -report_file $::env(REPORT_DIR)/5_1_grt.antennas.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_stage

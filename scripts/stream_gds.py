@@ -1,0 +1,46 @@
+"""GDS streaming"""
+
+# KLayout's -rd values arrive as globals. The LEF paths are given absolute, because the platform's technology
+# file counts them from the DEF's folder and would drop the vias without an error.
+
+import sys
+
+import pya
+
+technology = pya.Technology()
+technology.load(lyt)  # noqa: F821, set by -rd
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()  # noqa: F821
+options.lefdef_config.macro_resolution_mode = 1
+
+# Read the routed DEF
+print(f"Reading {def_file}")  # noqa: F821
+layout = pya.Layout()
+layout.read(def_file, options)  # noqa: F821
+top_cell = layout.cell(top)  # noqa: F821
+if top_cell is None:
+    sys.exit(f"stream: no cell {top} in the DEF")  # noqa: F821
+
+# Clear the cells' LEF views, keeping vias, and read their layouts
+for cell in layout.each_cell():
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in gds.split():  # noqa: F821
+    print(f"Merging {path}")
+    layout.read(path)
+
+# Copy the design's tree alone, and list cells without a layout
+out_layout = pya.Layout()
+out_layout.dbu = layout.dbu
+out_top = out_layout.create_cell(top)  # noqa: F821
+out_top.copy_tree(top_cell)
+empty = sorted(cell.name for cell in out_layout.each_cell() if cell.is_empty())
+allowed = tuple(allow_empty.split())  # noqa: F821
+missing = [name for name in empty if not name.startswith(allowed)]
+for name in empty:
+    print(f"{'Error' if name in missing else 'Note'}: cell {name} has no layout")
+if missing:
+    sys.exit(f"stream: {len(missing)} cells have no layout")
+
+out_layout.write(out)  # noqa: F821
+print(f"Wrote {out}")  # noqa: F821
