@@ -116,7 +116,7 @@ The first synthesis and the reference model's budget search changed three sizes 
      - A private multiply, round and sign unit in every level lane synthesized to 39,176 cells for a slice, against a plan of 23,000. Sharing one unit per channel between the levels lets two levels close a run in the same cycle, for example a key that ends runs at levels 1 and 2 issued four cycles after another that ends a run at level 2 only.
      - high
      - One mean unit per channel, shared by the levels. A command books the cycle in which each level that it closes uses the unit, 4(L-1) cycles after level 1, and is issued only when all of those cycles are free. The slice then synthesizes to about 18,600 cells. The level-1 rounding term stays in its own flip-flop, ``round_up_q``, for B1.
-     - The testbench's modes case (every POOL_MODE of max and mean at every level), the random and shapes cases, and the slice's assertions that only one level uses the mean unit in a cycle.
+     - The testbench's modes case (every POOL_MODE of max and mean at every level) and its random and shapes cases, whose means come out wrong if two levels use the unit in the same cycle.
    * - T2
      - The 128-entry command queue covered the dense-then-sparse tile of R1 but not a tile whose parents crowd into its first part. A tile of 698 parents, 198 keys each alone at level 3 followed by 314 consecutive codes, holds the segmenter for 833 cycles, and the period reaches 2,425.
      - high

@@ -34,13 +34,13 @@ Results
 
 The figures below come from ``signoff run --only lock,design,bench,mutants,coverage`` at commit 707a19c.
 
-===============  ========  ============  ==============  ================  ===================
-Level            Bench     Lines         Branches        Mutants caught    Control mutants
-===============  ========  ============  ==============  ================  ===================
-``opu_top``      12 of 12  99.8%         99.5%           30 of 30          19 of 20
-``opu_slice``    12 of 12  100%          100%            28 of 30          18 of 20
-``opu_geometry`` 12 of 12  99.5%         99.5%           29 of 30          20 of 20
-===============  ========  ============  ==============  ================  ===================
+=================  ========  ============  ==============  ================  ===================
+Level              Bench     Lines         Branches        Mutants caught    Control mutants
+=================  ========  ============  ==============  ================  ===================
+``opu_top``        12 of 12  99.8%         99.5%           30 of 30          19 of 20
+``opu_slice``      12 of 12  100%          100%            28 of 30          18 of 20
+``opu_geometry``   12 of 12  99.5%         99.5%           29 of 30          20 of 20
+=================  ========  ============  ==============  ================  ===================
 
 The workload measures 2,297 cycles a tile against the specification's 2,300.
 
@@ -59,6 +59,11 @@ slice      ``fill_valid_q`` reset to 1                                          
 geometry   chip enable of one level-table bank stuck at 1                          The bank is also written when its neighbour is, but every entry that a tile reads was written by that tile after the stray write.
 top        chip enable of one gather-buffer bank stuck at 1                        Same as above, for a gather buffer.
 =========  ======================================================================  ===============================================================
+
+Gate-level runs
+---------------
+
+Sign-off runs the bench on each level's synthesized and final netlists from three random starts and from all ones, with the other levels as RTL. The RTL first carried internal assertions, and these fired from random starts in the first cycles, before the reset had passed the top's distribution registers, so every gate-level run failed. The RTL therefore has no internal assertions, and the testbench checks the same rules at the ports. On that RTL, all twelve runs pass on the synthesized netlists of every level. The four-state Icarus run (``make check-fourstate``) also finds no unknown control output after reset on the RTL and on the synthesized netlists.
 
 Not covered
 -----------

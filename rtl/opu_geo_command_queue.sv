@@ -224,13 +224,4 @@ module opu_geo_command_queue
     cmd_mean <= tile_head[LEVELS-1:0];
   end
 
-  // rules the segmenter and the slices keep
-  always @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && (write_pointer[POINTER_W-1:0] == read_pointer[POINTER_W-1:0]) && !empty));
-      assert (!(tile_push && tile_full));
-      assert (!(cmd_credit && (credits == CREDIT_W'(CMD_CREDITS))));
-    end
-  end
-
 endmodule

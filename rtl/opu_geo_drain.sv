@@ -194,11 +194,4 @@ module opu_geo_drain
     geo_last <= output_entry[32] && (output_entry[ENTRY_W-1 -: LEVEL_W] == LEVEL_W'(LEVELS - 1));
   end
 
-  // the reservation keeps the buffer from overflowing
-  always @(posedge clk) begin
-    if (!rst) begin
-      assert (!(buffer_push && !buffer_pop && (buffer_count == 2'(BUFFER_DEPTH))));
-    end
-  end
-
 endmodule

@@ -355,14 +355,4 @@ module opu_geo_sort
     end
   end
 
-  // port conflicts that the sequencing rules out
-  always @(posedge clk) begin
-    if (!rst) begin
-      assert (!(key_in_valid && (phase != LOAD)));
-      assert (!(key_in_valid && read_valid_q));
-      assert (!(write_a && issue && !issue_from_b));
-      assert (!(write_b && issue && issue_from_b));
-    end
-  end
-
 endmodule

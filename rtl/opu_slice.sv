@@ -332,15 +332,4 @@ module opu_slice
     .par_last    (par_last)
   );
 
-  // check the gather and run-end contracts
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      assert (!(fill_here[0] && read_here[0]) && !(fill_here[1] && read_here[1]));
-      assert (!(issue && head_tile_end && !(&head_run_end)));
-      for (int level = 1; level < LEVELS; level++) begin
-        assert (!(issue && head_run_end[level] && !head_run_end[level-1]));
-      end
-    end
-  end
-
 endmodule

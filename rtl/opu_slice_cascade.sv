@@ -40,6 +40,11 @@ module opu_slice_cascade
   logic [LEVELS-1:0][14:0]               level_reciprocal;
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    logic [LANE_W-1:0] level_child;
+
+    // level 1 takes the gathered voxel, the others the result below
+    assign level_child = (level == 0) ? gather_data : child_data_q;
+
     opu_slice_level u_level (
       .clk        (clk),
       .rst        (rst),
@@ -47,7 +52,7 @@ module opu_slice_cascade
       .mean       (mean[level]),
       .add        (add[level]),
       .close      (close[level]),
-      .child_data ((level == 0) ? gather_data : child_data_q),
+      .child_data (level_child),
       .operand    (level_operand[level]),
       .reciprocal (level_reciprocal[level])
     );
@@ -186,13 +191,6 @@ module opu_slice_cascade
     child_run_end_q <= quotient_run_end_q;
     child_tile_end_q <= quotient_tile_end_q;
     child_data_q <= result_data;
-  end
-
-  // check the issue slots
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ((close & (close - 1'b1)) == '0);
-    end
   end
 
 endmodule

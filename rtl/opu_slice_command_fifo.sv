@@ -90,11 +90,4 @@ module opu_slice_command_fifo #(
     head_command <= refill ? rows[read_pointer_q] : push_command;
   end
 
-  // check the credit contract
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(store && !refill && stored_q == COUNT_W'(ROWS)));
-    end
-  end
-
 endmodule

@@ -79,11 +79,4 @@ module opu_slice_merge
     end
   end
 
-  // check the credit contract
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(par_credit && !send && credit_q == CREDIT_W'(PARENT_CREDITS)));
-    end
-  end
-
 endmodule

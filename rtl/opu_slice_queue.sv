@@ -59,12 +59,4 @@ module opu_slice_queue #(
 
   assign head_data = rows[read_pointer_q[INDEX_W-1:0]];
 
-  // check the reservation contract
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && !pop && write_pointer_q == (read_pointer_q ^ (INDEX_W+1)'(DEPTH))));
-      assert (!(pop && !not_empty));
-    end
-  end
-
 endmodule

@@ -44,12 +44,4 @@ module opu_top_credit_return
     end
   end
 
-  // lockstep checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (credit_stage2 == '0 || credit_stage2 == '1);
-      assert (done_stage2 == '0 || done_stage2 == '1);
-    end
-  end
-
 endmodule

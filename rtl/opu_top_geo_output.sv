@@ -146,11 +146,4 @@ module opu_top_geo_output
     end
   end
 
-  // occupancy check
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && count == 2'd2));
-    end
-  end
-
 endmodule

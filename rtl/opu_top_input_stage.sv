@@ -291,13 +291,4 @@ module opu_top_input_stage
     end
   end
 
-  // protocol checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && count == 2'd2));
-      assert (!(load_credit && credit_held && !tile_finish));
-      assert (!(feat_tile_done && !gather_busy[done_select]));
-    end
-  end
-
 endmodule

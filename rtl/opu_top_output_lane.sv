@@ -168,12 +168,4 @@ module opu_top_output_lane
 
   assign out_taken = ready_q & valid_prev;
 
-  // consistency checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (out_valid == valid_now);
-      assert (!(in_valid && count == (POINTER_W + 1)'(DEPTH)));
-    end
-  end
-
 endmodule

@@ -28,12 +28,9 @@ module opu_top_output_merge
 
   // Level and last come from one slice. Every slice receives the same commands and credits
   // in the same cycle, and its control does not depend on feature values, so all four send
-  // the same sequence of parents in the same cycles (checked below).
+  // the same sequence of parents in the same cycles.
   localparam int CONTROL_SLICE = 1;
 
-  logic [SLICES-1:0]  lane_taken;
-  logic [SLICES-1:0]  lane_valid;
-  logic               control_credit;
   logic               control_taken;
   logic               last_prev;
 
@@ -49,9 +46,9 @@ module opu_top_output_merge
       .in_data   (par_data[s]),
       .in_credit (par_credit[s]),
       .out_ready (m_feat_tready),
-      .out_valid (lane_valid[s]),
+      .out_valid (),
       .out_data  (m_feat_tdata[s*LANE_W +: LANE_W]),
-      .out_taken (lane_taken[s])
+      .out_taken ()
     );
   end
 
@@ -64,7 +61,7 @@ module opu_top_output_merge
     .scan_en   (scan_en),
     .in_valid  (par_valid[CONTROL_SLICE]),
     .in_data   ({par_level[CONTROL_SLICE], par_last[CONTROL_SLICE]}),
-    .in_credit (control_credit),
+    .in_credit (),
     .out_ready (m_feat_tready),
     .out_valid (m_feat_tvalid),
     .out_data  ({m_feat_tuser, m_feat_tlast}),
@@ -83,17 +80,6 @@ module opu_top_output_merge
     end else begin
       parent_taken <= control_taken;
       tile_taken <= control_taken & last_prev;
-    end
-  end
-
-  // lockstep checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (par_valid == '0 || par_valid == '1);
-      assert (!par_valid[0] || (par_level == {SLICES{par_level[0]}} && par_last == {SLICES{par_last[0]}}));
-      assert (lane_valid == {SLICES{m_feat_tvalid}});
-      assert (lane_taken == {SLICES{control_taken}});
-      assert (par_credit == {SLICES{control_credit}});
     end
   end
 

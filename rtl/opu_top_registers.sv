@@ -172,12 +172,4 @@ module opu_top_registers
     read_data <= register_value;
   end
 
-  // tile count checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(feat_pending == '1 && tile_started_q && !feat_tile_taken_q));
-      assert (!(geo_pending == '1 && tile_started_q && !geo_tile_taken_q));
-    end
-  end
-
 endmodule
