@@ -6,24 +6,32 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through detailed placement are complete at full size. The block is **not signed off**: clock trees, scan stitching, spares, routing, GDS and the full `signoff run` at every level are still open. Figures below come from commit 707a19c.
+The block is **not signed off**. The RTL, the reference model, the testbench and the flow through detailed placement are complete at full size, and every level places at 1.0 GHz with setup met at SS. The flow continues to routing, GDS and sign-off: the slice has reached GDS and a first full sign-off run (SIGNOFF FAIL, 20 checks passed, 8 failed), geometry overflows at global route over its level-table islands, and the top's designed clock trunk is not built yet. Every open item stands in `signoff/pending` with its figure.
+
+Function and placement figures come from commit 707a19c, the routed slice from the flow of commit d4c2d6f. The RTL of commit 787644d differs from both only by the removal of internal assertions, which synthesis ignores.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | placed setup WNS +173 ps (slice), +176 ps (geometry), +199 ps (top) at SS | R08, R09, R10 |
+| Core clock | 1.0 GHz at SS with 5% OCV | placed setup WNS +173 ps (slice), +176 ps (geometry), +199 ps (top); flat +173 ps | R08 to R10, R23 |
+| Core clock, routed | as above, extracted | slice +114.5 ps setup, -0.015 ps hold at FF | R14 |
 | Tile rate | at most 2,300 cycles a tile | 2,297 cycles | `+test=workload` |
 | Command queue | sized by the model | 256 entries needed and built | model budget test |
-| Cells at synthesis | about 120,000 placed in total | 20,605 a slice, 20,561 geometry, 13,603 top; 124,200 placed | R05, R08 to R10 |
-| Utilization | 53% slice, 52% geometry | 51.2% and 50.4% placed, before spares and hold buffers | R08, R09 |
-| Outline | about 5:1 | 628.3 x 116.6 um, 5.4:1 | R10 |
-| SLVT share | at most 32% of cells | 8.7% slice, 13.5% geometry, 4.7% top at synthesis | R05 |
-| Bench | every run passes | 12 of 12 at every level | `make test` |
+| Cells | about 120,000 placed in total | 124,194 placed at LEVELS = 4 (20,605 a slice, 20,561 geometry, 13,603 top at synthesis) | R05 to R10 |
+| Utilization | 53% slice, 52% geometry | slice 54.59% routed; geometry 50.42% placed | R14, R09 |
+| Outline | about 5:1, channels at most 12 um | 628.3 x 116.6 um, 5.4:1, channels 2 um | R10 |
+| SLVT share | at most 32% of cells | 3.3% slice, 6.4% geometry, 1.3% top (placed) | `make check-slvt-share` |
+| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.24%, 22 of 22 squares | R14 |
+| Static IR drop | 2.0% in a partition, 1.0% in the top | slice 0.21% (estimate) | R14 |
+| Bench | every run passes | 12 of 12 at every level, also on the synthesized netlists | `make test` |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | `make test` |
 | Mutants | 26 of 30, 14 of 20 control | at least 28 of 30 and 18 of 20 at every level | `make test` |
-| Hold | met at FF | placed hold WNS -2.8 ps (slice), -13.5 ps (geometry) before the clock tree | R08, R09 |
-| IR drop, DRC, LVS, routed timing | as the limits files give | not run yet | |
+| Four-state run | no unknown control output after reset | passes on RTL and synthesized netlists | `make check-fourstate` |
+| Routing, DRC, LVS | no marker beyond a stock block's | slice 1,513 router markers, 14 DRC markers, 4 shorts; others not routed | R14 |
+| Clock slew | 60 ps at TT | slice 91.9 ps at 9 memory clock pins | R14 |
 
-Timing figures rest on the SRAM macros' typical-only views and on placement estimates, so they are estimates until the levels are routed and extracted.
+Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
+
+Open items, in the order the next runs take them: pin access at the slice's memories and a detailed route to zero markers; the memories' clock pins on logic registers' leaf nets; geometry's floorplan (the 84 um level-table stacks leave a 22 um band for east-west wiring, and one-high pairs would leave 64 um); the top's designed clock trunk; then routing, GDS and sign-off of geometry and the top, the scan shift through every chain, the B1 changes, and the hand-off views.
 
 ## Layout of the repository
 
@@ -35,7 +43,7 @@ Timing figures rest on the SRAM macros' typical-only views and on placement esti
 | `tests/` | the model's tests and the generated vectors (`tests/cases`) |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD Tcl, one script a stage, and the settings of each level |
-| `scripts/` | stage stamps, the floorplan and scan target check, the layout picture |
+| `scripts/` | stage stamps, the floorplan and scan target check, GDS streaming, the layout picture, and the own checks (four-state run, SLVT share, flat timing, scan shift) |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the specification, the interface, the design review, integration notes and the verification plan |
 | `runs/` | the run table, run records and layout pictures |
@@ -52,4 +60,4 @@ The test command, which CI runs, is:
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It takes about 20 minutes on 15 cores.
 
-To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_geometry`, `opu_top`), or `make place-all`. Stages restart from the one whose inputs changed, judged by content. `THREADS` (default 4) sets the thread count of each tool.
+To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_geometry`, `opu_top`), or `make place-all`; `make final LEVEL=...` goes on to the GDS, and `make signoff` rebuilds every level to GDS and runs `signoff` at each level and the own checks (`make own-checks`, with their bad-input self-tests in `make own-checks-selftest`). Stages restart from the one whose inputs changed, judged by content. `THREADS` (default 4) sets the thread count of each tool.
