@@ -46,3 +46,8 @@ reason = "scan flops are swapped in before placement and the chains are stitched
 # macro of the rest of the design, for the top-level bench
 [[macro]]
 name = "fakeram_256x64"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the same test ports; a partition has no reset synchronizer or test mux, so nothing inside reads test_mode, and its clock gates take scan_en as test enable"

@@ -46,3 +46,8 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram7_256x34"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the same test ports; a partition has no reset synchronizer or test mux, so nothing inside reads test_mode, and its clock gates take scan_en as test enable"

@@ -99,3 +99,8 @@ reason = "asynchronous reset pins, released through opu_reset_sync"
 scheme = "synchroniser"
 from = ["csr_req", "csr_write", "csr_addr", "csr_wdata"]
 reason = "register port pins are sampled in the csr_clk domain and cross as a request level through opu_sync2"
+
+[[allow]]
+what = "unread_input"
+names = ["s_vox_tdata[274]", "s_vox_tdata[275]", "s_vox_tdata[276]", "s_vox_tdata[277]", "s_vox_tdata[278]", "s_vox_tdata[279]", "s_vox_tdata[280]", "s_vox_tdata[281]", "s_vox_tdata[282]", "s_vox_tdata[283]", "s_vox_tdata[284]", "s_vox_tdata[285]", "s_vox_tdata[286]", "s_vox_tdata[287]"]
+reason = "bits 287:274 of a voxel are reserved and ignored, as the interface specifies"
