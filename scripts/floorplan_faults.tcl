@@ -52,9 +52,20 @@ set macro_box [$turned getBBox]
 $intruder setLocation [$macro_box xMax] [$macro_box yMin]
 puts "FAULT cell [$intruder getName] placed against [$turned getName]"
 
-# Turn the first scan flop back into a plain flop
+# Turn the first scan flop of the logic back into a plain flop
+# Spare flops are passed over, because their tied inputs sit on nets that may not be touched.
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH(x\d+)(_.*)$} [[$inst getMaster] getName] -> drive suffix]} {
+    set held 0
+    foreach pin {D CLK QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        set held 1
+      }
+    }
+    if {$held} {
+      continue
+    }
     set name [$inst getName]
     set plain [odb::dbInst_create $block [$db findMaster DFFHQN$drive$suffix] ${name}__plain]
     foreach pin {D CLK QN} {
