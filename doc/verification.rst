@@ -63,7 +63,7 @@ top        chip enable of one gather-buffer bank stuck at 1                     
 Gate-level runs
 ---------------
 
-Sign-off runs the bench on each level's synthesized and final netlists from three random starts and from all ones, with the other levels as RTL. The RTL first carried internal assertions, and these fired from random starts in the first cycles, before the reset had passed the top's distribution registers, so every gate-level run failed. The RTL therefore has no internal assertions, and the testbench checks the same rules at the ports. On that RTL, all twelve runs pass on the synthesized netlists of every level. The four-state Icarus run (``make check-fourstate``) also finds no unknown control output after reset on the RTL and on the synthesized netlists.
+Sign-off runs the bench on each level's synthesized and final netlists from three random starts and from all ones, with the other levels as RTL. The RTL first carried internal assertions, and these fired from random starts in the first cycles, before the reset had passed the top's distribution registers, so every gate-level run failed. The RTL therefore has no internal assertions, and the testbench checks the same rules at the ports. On that RTL, all twelve runs pass on the synthesized netlists of every level and on the slice's routed netlist, from every start. The four-state Icarus run (``make check-fourstate``) also finds no unknown control output after reset on the RTL and on the synthesized netlists.
 
 Not covered
 -----------

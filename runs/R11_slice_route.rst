@@ -129,4 +129,4 @@ The gatesim failure came from the RTL's own assertions, not from the netlist: th
 RTL start from random state too, and their assertions fired in the first cycles, before the reset had passed
 the top's distribution registers. The assertions were taken out of the RTL, since the testbench checks the
 same rules at the ports. On that RTL, gatesim on the synthesized netlists of all three levels passed every
-run from every start (12 of 12 runs at each level, final netlists not yet rerun).
+run from every start (12 of 12 runs at each level), and so did the slice's final netlist of this run (24 of 24 gatesim items).

@@ -22,7 +22,7 @@ Function and placement figures come from commit 707a19c, the routed slice from t
 | SLVT share | at most 32% of cells | 3.3% slice, 6.4% geometry, 1.3% top (placed) | `make check-slvt-share` |
 | Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.24%, 22 of 22 squares | R14 |
 | Static IR drop | 2.0% in a partition, 1.0% in the top | slice 0.21% (estimate) | R14 |
-| Bench | every run passes | 12 of 12 at every level, also on the synthesized netlists | `make test` |
+| Bench | every run passes | 12 of 12 at every level, also on the synthesized netlists of every level and the slice's final netlist from random starts | `make test`, gatesim |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | `make test` |
 | Mutants | 26 of 30, 14 of 20 control | at least 28 of 30 and 18 of 20 at every level | `make test` |
 | Four-state run | no unknown control output after reset | passes on RTL and synthesized netlists | `make check-fourstate` |
