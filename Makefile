@@ -68,6 +68,7 @@ export RTL_FILES := $(wildcard $(RTL_FILES_$(LEVEL)))
 
 # Macros: kit memories, and at the top the partitions' views
 PARTITION_VIEWS := $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p).lef build/$(p)/views/$(p)_SS.lib build/$(p)/views/$(p)_FF.lib)
+PARTITION_INSERTIONS := $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p).insertion)
 export MACRO_LIBS := $(foreach m,$(LEVEL_MACROS),$(NLDM)/$(m).lib)
 export MACRO_LEFS := $(foreach m,$(LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p).lef)
 export MACRO_LIBS_SLOW := $(MACRO_LIBS) $(foreach p,$(LEVEL_PARTITIONS),build/$(p)/views/$(p)_SS.lib)
@@ -110,7 +111,7 @@ $(B)/1_synth.v: $(B)/stamps/synth
 	OUTPUT=$@ TMPDIR=/tmp YOSYS_MAX_THREADS=$(THREADS) yosys -q -l $(B)/logs/synth.log -c flow/synth.tcl
 
 $(B)/stamps/floorplan: $(B)/1_synth.v $(PARTITION_VIEWS) FORCE
-	$(call stamp,FLOORPLAN_%,flow/floorplan.tcl flow/common.tcl $< $(MACRO_LEFS))
+	$(call stamp,FLOORPLAN_% GRID_STRAPS,flow/floorplan.tcl flow/common.tcl $< $(MACRO_LEFS))
 
 $(B)/2_1_floorplan.odb: $(B)/stamps/floorplan
 	$(call openroad_stage,$(B)/1_synth.v,floorplan)
@@ -134,7 +135,7 @@ $(B)/3_1_global.odb: $(B)/stamps/global
 	$(call openroad_stage,$(B)/2_3_grid.odb,global_place)
 
 $(B)/stamps/spares: $(B)/3_1_global.odb FORCE
-	$(call stamp,SPARE_% FLOORPLAN_SPARE_PCT SCAN_ENABLE_PORT,flow/spares.tcl flow/common.tcl $<)
+	$(call stamp,SPARE_% FLOORPLAN_SPARE_PCT SCAN_ENABLE_PORT,flow/spares.tcl flow/regions.tcl flow/common.tcl $<)
 
 $(B)/3_2_spares.odb: $(B)/stamps/spares
 	$(call openroad_stage,$(B)/3_1_global.odb,spares)
@@ -152,13 +153,13 @@ $(B)/3_3_stitch.odb: $(B)/stamps/stitch
 	$(call openroad_stage,$(B)/3_place.odb,stitch)
 
 $(B)/stamps/cts: $(B)/3_3_stitch.odb FORCE
-	$(call stamp,CTS_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS LEVEL_MACROS,flow/cts.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+	$(call stamp,CTS_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS LEVEL_MACROS,flow/cts.tcl flow/trunk.tcl flow/clock.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(PARTITION_INSERTIONS))
 
 $(B)/4_cts.odb: $(B)/stamps/cts
 	$(call openroad_stage,$(B)/3_3_stitch.odb,cts)
 
 $(B)/stamps/global_route: $(B)/4_cts.odb FORCE
-	$(call stamp,ROUTE_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_CLOCK_NDR CTS_HOLD_MARGIN PLACE_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS,flow/global_route.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+	$(call stamp,ROUTE_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_CLOCK_NDR CTS_HOLD_MARGIN CTS_REPAIR_ITERATIONS CTS_PAD PLACE_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS,flow/global_route.tcl flow/clock.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 
 $(B)/5_1_grt.odb: $(B)/stamps/global_route
 	$(call openroad_stage,$(B)/4_cts.odb,global_route)
@@ -271,10 +272,28 @@ check-floorplan-selftest: $(B)/$(CHECK_STAGE).odb
 	@if INPUT=$(B)/floorplan_faults.odb $(OPENROAD) -log $(B)/logs/check_floorplan_faults.log scripts/check_floorplan.tcl; then \
 	  echo "Self-test: the floorplan check passed a database with planted faults"; exit 1; \
 	fi
-	@for fault in "is R0, not\|is MX, not\|is MY, not" "off its" "within the keep-out" "is not a scan flop"; do \
+	@for fault in "is R0, not\|is MX, not\|is MY, not" "off its" "within the keep-out" "is not a scan flop" "does not stand at the"; do \
 	  grep -q "FAIL.*\($$fault\)" $(B)/logs/check_floorplan_faults.log || { echo "Self-test: no failure for '$$fault'"; exit 1; }; \
 	done
 	@echo "Self-test: the floorplan check found every planted fault"
+
+# Layout targets that sign-off does not measure: outline, partition sizes, channels, utilization and spares
+LAYOUT_STAGE ?= 6_final
+check-layout: $(B)/$(LAYOUT_STAGE).odb
+	INPUT=$< $(OPENROAD) -log $(B)/logs/check_layout.log scripts/check_layout.tcl
+
+# The layout check must fail on a database with one planted fault of each kind
+check-layout-selftest: $(B)/$(LAYOUT_STAGE).odb
+	INPUT=$< OUTPUT=$(B)/layout_faults.odb $(OPENROAD) -log $(B)/logs/layout_faults.log scripts/layout_faults.tcl
+	@if INPUT=$(B)/layout_faults.odb $(OPENROAD) -log $(B)/logs/check_layout_faults.log scripts/check_layout.tcl; then \
+	  echo "Self-test: the layout check passed a database with planted faults"; exit 1; \
+	fi
+	@for fault in "spare square .*: [0-5] gates" "spare share" "spare flop .*: clock pin on no net" \
+	  "spare flop .*: not on a scan chain" $(if $(FLOORPLAN_STRIPS),"outline" "partition u_" "channel .*: wider than" \
+	  "channel .*: holds rows","partition $(LEVEL) die" "utilization"); do \
+	  grep -q "^FAIL $$fault" $(B)/logs/check_layout_faults.log || { echo "Self-test: no failure for '$$fault'"; exit 1; }; \
+	done
+	@echo "Self-test: the layout check found every planted fault"
 
 # Continuous integration: the slice through global placement with the flow checks, and its legalized placement
 # against the floorplan and scan targets
@@ -318,7 +337,8 @@ test-early-%:
 # Project checks that sign-off does not make, each with a self-test on a bad input
 CHECKS_DIR ?= build/checks
 .PHONY: own-checks own-checks-selftest check-fourstate check-slvt-share check-flat-timing check-scan-shift \
-  check-fourstate-selftest check-slvt-share-selftest check-flat-timing-selftest check-scan-shift-selftest
+  check-fourstate-selftest check-slvt-share-selftest check-flat-timing-selftest check-scan-shift-selftest \
+  check-layout check-layout-selftest
 
 check-fourstate:
 	$(PYTHON) scripts/fourstate rtl synth $(if $(wildcard build/opu_top/6_final.v),final) --work $(CHECKS_DIR)/fourstate
@@ -336,6 +356,9 @@ own-checks:
 	status=0; \
 	for check in check-fourstate check-slvt-share check-flat-timing check-scan-shift; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for level in $(ALL_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level check-layout || status=1; \
 	done; exit $$status
 
 # Each check must fail on its bad input, for the reason planted there
@@ -395,5 +418,8 @@ check-scan-shift-selftest:
 
 own-checks-selftest: check-fourstate-selftest check-slvt-share-selftest check-flat-timing-selftest \
   check-scan-shift-selftest
+	for level in $(ALL_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level check-layout-selftest || exit 1; \
+	done
 
 FORCE:

@@ -128,3 +128,33 @@ The first synthesis and the reference model's budget search changed three sizes 
      - The top's spare set grows to about 0.9 um² a square, so its share stays between 2 and 3%. The lane FIFOs set most of the top's area and stay at eight entries, the slice's parent credits.
      - The spare density script, which reports the share and the squares of each level.
 
+
+Review of changes after the first full pass
+-------------------------------------------
+
+The first pass through routing (runs R11 to R18) changed the geometry floorplan, the macros' heights and the top's clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - Geometry's level tables stood in two islands of two-high stacks, 84 um tall. The macros block M1 to M4, so the only east-west wiring past an island was a 22 um band above it, and global route overflowed by 13,230 with any router or placer setting (run R12).
+     - high
+     - The level tables hang from geometry's north edge one macro high, each level's two banks back to back, in four pairs with 13.16 um channels between them. The east-west band along the south edge is then 63 um tall.
+     - Global route overflow of geometry at every run, which the flow reports and the detailed route needs at zero.
+   * - U2
+     - The macros stood at the core's first row (0.270 um), which put their M4 pins 0.018 um off the M4 tracks. The slice's detailed route left 1,479 shorts and end-of-line markers at the pin edges after four iterations (run R14).
+     - high
+     - Each stack moves to the nearest height at which its pins lie on the M4 tracks, 0.018 um from the core edge. The next route (run R24) left 12 markers: two where the upper macro of a stack sits on the lower one, now 0.192 um apart, and ten where pins on M5 lay beside an M5 power strap at the die edge, now kept 0.15 um clear of the straps.
+     - Router markers of each partition's detailed route, and the floorplan check, which fails a stack that stands more than one M4 pitch from its edge.
+   * - U3
+     - The stock tree builder at the top balanced the partitions' clock pins with the top's registers and gave 3.05 ns of latency, and 673 ps when the partitions' insertion delay was left out (run R18).
+     - high
+     - The top's clock runs on a designed trunk: repeaters every 70 um from the west edge along the south strip to a split below the centre of the partition row, one branch of repeaters from the split to each partition's clock pin, and a tap at the split for the top's registers, below which the tree builder makes their tree. Buffers at the split pad each branch until the partition's pin arrival plus its own insertion delay, and the mean arrival at the top's registers, all match the latest branch.
+     - The flat timing script, which reports the latency of every partition's and the top's registers, and sign-off's port skew at the top.

@@ -177,7 +177,7 @@ The drain of a tile must end before the next tile's segmenter starts, about 2,12
 Floorplan
 ---------
 
-The die is 628.3 x 116.6 um, an aspect ratio of 5.4, with the voxelizer to the south and the NPU bridge to the north. The five partitions stand in one row between a south strip and a north strip, each 5.4 um tall (20 rows), and a west strip 12 um wide holds the register port and the clock, reset and scan entry. Channels 2 um wide carry routing only and separate the west strip and the partitions, and slice 3 ends at the east edge. The partitions span x = 14.3 to 628.1 um, centred on geometry at x = 321.2 um.
+The die is 628.3 x 116.6 um, an aspect ratio of 5.4, with the voxelizer to the south and the NPU bridge to the north. The five partitions stand in one row between a south strip and a north strip, each 5.4 um tall (19 rows of 0.27 um above or below the core's 0.27 um margin), and a west strip 12 um wide holds the register port and the clock, reset and scan entry. Channels 2 um wide carry routing only and separate the west strip and the partitions, and slice 3 ends at the east edge. The partitions span x = 14.3 to 628.1 um, centred on geometry at x = 321.2 um.
 
 ==================  ======================  ================  ======================
 Region              x (um)                  y (um)            Size (um)
@@ -226,36 +226,40 @@ fakeram7_256x32        8.36 x 42.0     351.1          43 in, 32 out           4 
 fakeram7_256x34        8.93 x 42.0     375.1          45 in, 34 out           8 in geometry
 =====================  ==============  =============  ======================  ==================
 
-Every signal pin lies on the macro's left edge on M4, and the macro's power stripes cross it on M4. The macros block M1 to M4, so partition wires pass over a macro only north to south on M5, and east to west they go around it through the rows.
+Every signal pin lies on the macro's left edge on M4, and the macro's power stripes cross it on M4. The macros block M1 to M4, so partition wires pass over a macro only north to south on M5, and east to west they go around it through the rows. The pins stand 0.060 um above a multiple of 0.288 um from the macro's origin, so a macro's origin must lie on a multiple of the 0.048 um M4 pitch for its pins to meet the M4 tracks (offset 0.012 um). The floorplan script moves each stack up from the south edge, or down from the north edge, to the nearest such height, which leaves 0.018 um between the core edge and the macro. The two macros of a stack stand 0.192 um apart (four M4 pitches), because the lowest pin of the upper macro, 0.048 um above its edge, is otherwise too close to the lower macro's obstruction for an M4 wire.
 
-Each macro stands flush with a partition edge, because short rows beside a macro get no taps, and faces its pin edge toward the logic that uses it. Its back lies against the partition edge or against the back of another macro. In R0 the pins face west, and mirrored about the y axis (MY) they face east. Both orientations keep the M4 power stripes horizontal, so the partition's M5 straps cross them. Two macros stacked one above the other form one 512-entry buffer 84 um tall. Positions below are from each partition's south-west corner.
+Each macro stands at a partition edge, because short rows beside a macro get no taps, and faces its pin edge toward the logic that uses it. Its back lies against the partition edge or against the back of another macro. In R0 the pins face west, and mirrored about the y axis (MY) they face east. Both orientations keep the M4 power stripes horizontal, so the partition's M5 straps cross them. Two macros stacked one above the other form one 512-entry buffer 84 um tall. Positions below are the macros' origins as placed, in the partition's own coordinates.
 
-=================================  ==========================  ======  =========
-``opu_slice``                      Position (um)               Orient  Pins face
-=================================  ==========================  ======  =========
-Gather buffer 0, banks 0 and 1     x = 0, y = 0 and 42         MY      east
-Gather buffer 1, banks 0 and 1     x = 96.14, y = 0 and 42     R0      west
-=================================  ==========================  ======  =========
+=================================  =================================  ======  =========
+``opu_slice``                      Origin (um)                        Orient  Pins face
+=================================  =================================  ======  =========
+Gather buffer 0, banks 0 and 1     x = 0.22, y = 0.29 and 42.48       MY      east
+Gather buffer 1, banks 0 and 1     x = 95.92, y = 0.29 and 42.48      R0      west
+=================================  =================================  ======  =========
 
 The slice's macros stand on its south edge. Features and commands enter from the south, so level 1 and the gather reads fill the 79 um between the stacks near that edge, and the higher levels, the level queues and the level merge lie in the 22 um band above the stacks, next to the north edge where parents leave.
 
-=================================  ==========================  ======  =========
-``opu_geometry``                   Position (um)               Orient  Pins face
-=================================  ==========================  ======  =========
-Key buffer A                       x = 0, y = 0 and 42         MY      east
-Level table 1                      x = 48.0, y = 0 and 42      R0      west
-Level table 2                      x = 56.9, y = 0 and 42      MY      east
-Level table 3                      x = 92.0, y = 0 and 42      R0      west
-Level table 4                      x = 100.9, y = 0 and 42     MY      east
-Key buffer B                       x = 146.03, y = 0 and 42    R0      west
-=================================  ==========================  ======  =========
+=================================  =================================  ======  =========
+``opu_geometry``                   Origin (um)                        Orient  Pins face
+=================================  =================================  ======  =========
+Key buffer A, banks 0 and 1        x = 0.22, y = 0.29 and 42.48       MY      east
+Level table 1, bank 0              x = 21.74, y = 63.55               R0      west
+Level table 1, bank 1              x = 30.67, y = 63.55               MY      east
+Level table 2, bank 0              x = 52.76, y = 63.55               R0      west
+Level table 2, bank 1              x = 61.69, y = 63.55               MY      east
+Level table 3, bank 0              x = 83.78, y = 63.55               R0      west
+Level table 3, bank 1              x = 92.71, y = 63.55               MY      east
+Level table 4, bank 0              x = 114.80, y = 63.55              R0      west
+Level table 4, bank 1              x = 123.73, y = 63.55              MY      east
+Key buffer B, banks 0 and 1        x = 145.81, y = 0.29 and 42.48     R0      west
+=================================  =================================  ======  =========
 
-Geometry's macros also stand on its south edge, which leaves the same band of 22 um along the north edge. Level tables 1 and 2 form one island and tables 3 and 4 another, each with the backs of its two tables together, so a pair needs no channel between them. The sort engine fills the 35 um between A and the first island, next to A and to the key pins, and reaches B through the band. The segmenter, the command queue and the drain use the region between the islands (20 um), which tables 2 and 3 face, the region between the second island and B (22.6 um), which table 4 and B face, and the band. The queue's output register stands at the command pins in the middle of the south edge, and the drain's at the north edge, where the 40 drain signals leave.
+The key buffers stand on geometry's south edge as two-high stacks. The level tables hang from the north edge one macro high, each level's two banks back to back, with channels of 13.16 um between the pairs and between the outer pairs and the key buffers. This leaves a band of 63 um along the south edge, across which every east-west wire of the sort engine, the segmenter, the command queue and the drain runs on M2 and M4. The sort engine lies next to A and the key pins, the queue's output register at the command pins in the middle of the south edge, and the drain's output register at the north edge, where the 40 drain signals leave on M5 above tables 2 and 3. An earlier floorplan with the tables in two-high islands of 84 um left only a 22 um band for those wires and overflowed at global route (see the design review, finding U1).
 
 Pins
 ~~~~
 
-The top's pins follow the data. They lie on M5 on the north and south edges and on M4 on the west edge, and the east edge has none.
+Pins on M5 keep 0.15 um clear of the level's own M5 power straps, which run to the die edge, so that a pin's wire never lies next to a strap. The top's pins follow the data. They lie on M5 on the north and south edges and on M4 on the west edge, and the east edge has none.
 
 ===========  ==================================================  =====================================================
 Edge         Pins                                                Position
@@ -326,18 +330,18 @@ Input and output figures are the minimum and maximum delays in ps, counted from 
 Clock tree
 ----------
 
-The core clock enters at the south end of the west edge and runs east along the south strip on M6, the upper horizontal layer, to a split buffer at x = 321.2 um. That point lies below the centre of geometry, which is also the centre of the partition row, and not below the die centre at 314.2 um, because the west strip lies on one side only. From the split a symmetric trunk feeds geometry, then slices 1 and 2, then slices 0 and 3, each at the clock pin in the middle of its south edge. Each partition builds its own tree from that pin.
+The core clock enters at the south end of the west edge. A root buffer in the west strip drives a spine of BUFx12f repeaters, one every 70 um or less, east along the south strip to a split at x = 321.2 um. That point lies below the centre of geometry, which is also the centre of the partition row, and not below the die centre at 314.2 um, because the west strip lies on one side only. From the split one branch runs to each partition's clock pin in the middle of its south edge, with its own driver at the split and repeaters at the same spacing, so the branches of slices 1 and 2 are mirror images, as are those of slices 0 and 3. Each partition builds its own tree from that pin.
 
 =================  ======================  ====================  ===================
 Branch             Partition pin x (um)    From the split (um)   From ``clk`` (um)
 =================  ======================  ====================  ===================
 Spine                                      0                     321.2
-``u_geometry``     321.2                   about 3               324
-Slices 1 and 2     185.5 and 456.8         135.7                 457
-Slices 0 and 3     70.7 and 571.6          250.5                 572
+``u_geometry``     315.1                   6.1                   327
+Slices 1 and 2     183.3 and 459.0         137.9                 459
+Slices 0 and 3     68.5 and 573.9          252.7                 574
 =================  ======================  ====================  ===================
 
-The branches of each pair are mirror images, so slices 1 and 2 see the same wire, as do slices 0 and 3, and mirroring slices 2 and 3 leaves their clock pins where they were. The tree builder pads the shorter branches with buffers until every partition pin sees the same arrival as slices 0 and 3. The top's registers take their clock from taps on the trunk whose delay is tuned to each partition's own insertion delay, so a strip register sees the same latency as the partition registers it talks to. The partitions' insertion delays include the macros' clock pins, whose views are typical only, so the tuned tap delays are estimates until sign-off timing confirms them. The flat timing script reports the latency at the registers of every partition and of the top.
+The top's registers hang on taps, one beside each partition pin, fed from the input of that branch's last repeater. Each register goes to the tap of the partition whose column it lies in or nearest, and the tree builder makes the tree below each tap and below each of the top's clock gates. The trunk script then pads with BUFx2 delay buffers. A pad at a top tap, or before a branch's last repeater, matches the mean arrival at the top's registers to the partition's pin arrival plus the partition's own insertion delay (its mean register latency at SS, written with its views). Pads at the split then bring every branch to the latest one. The pad delay is measured once, and the script pads in up to three rounds until the arrivals lie within twice the tolerance (``CTS_TRUNK_TOLERANCE``). The partitions' insertion delays include the macros' clock pins, whose views are typical only, so the tuned tap delays are estimates until sign-off timing confirms them. The flat timing script reports the latency at the registers of every partition and of the top.
 
 ``csr_clk`` enters on the west edge beside the register port pins and stays in the west strip. It clocks only the ``csr_clk`` side of the register port, which is asynchronous to the core clock, so its tree is balanced only within itself.
 
@@ -365,19 +369,19 @@ The spares are 2 to 3% of each level's cell area, and every 25 um square of a le
 Level               Squares                With rows  One set a square       2 to 3% of cells      Planned
 ==================  =====================  =========  =====================  ====================  ========================
 ``opu_slice``       5 x 5 = 25             22         22 x 0.71 = 15.7 um²   59.8 to 89.7 um²      74.8 um², 2.5%
-``opu_geometry``    6 x 5 = 30             27         27 x 0.71 = 19.2 um²   48.1 to 72.2 um²      about 60 um², 2.5%
-``opu_top``         26 + 26 + 5 = 57       57         57 x 0.9 = 51.3 um²    44 to 66 um²          51.3 um², 2.3%
+``opu_geometry``    7 x 5 = 35             32         32 x 0.71 = 22.7 um²   48.1 to 72.2 um²      about 60 um², 2.5%
+``opu_top``         26 + 26 + 5 = 57       57         57 x 0.73 = 41.6 um²   44 to 66 um²          about 60 um², 2.5%
 ==================  =====================  =========  =====================  ====================  ========================
 
-The partitions plan 2.5%, so that their cell area can grow by a quarter or shrink by a sixth before the share leaves the range. In a slice, gather buffer 1 covers the last column of squares up to y = 75 um, and in geometry key buffer B does the same, which removes three squares from each. The grid follows the slice's own outline, so the mirrored slices count alike.
+The partitions plan 2.5%, so that their cell area can grow by a quarter or shrink by a sixth before the share leaves the range. In a slice, gather buffer 1 covers the last column of squares up to y = 75 um, which removes three squares. Geometry's core is 153.95 um wide, so its grid has seven columns, the last 3.95 um wide, and key buffer B and the narrow last column leave 32 squares with rows. The grid follows the slice's own outline, so the mirrored slices count alike.
 
-The top has rows only in its three strips, which keeps its squares to 57. Its cells came to about 2,200 um² at the first synthesis (13,600 cells, mostly the flops of the lane FIFOs and register slices), not the 1,170 um² of the first plan, so one set of 0.63 um² a square would be only 1.6%. The top therefore uses a set of about 0.9 um² a square (two INVx1, two NAND2xp33, two NOR2xp33, one AOI21xp33, one XOR2xp5 and the SDFHx1), about 2.3% of its cells. If the measured share leaves the range of 2 to 3%, it stands as an open miss with its figure.
+The top has rows only in its three strips, which keeps its squares to 57. Its cells came to about 2,200 um² at the first synthesis (13,600 cells, mostly the flops of the lane FIFOs and register slices), not the 1,170 um² of the first plan, so one set of 0.63 um² a square would be only 1.6%. The top therefore uses a set of two INVx1, two NAND2xp33, two NOR2xp33 and the SDFHx1 with its tie cell (0.73 um²) in every square, and puts the balance up to 2.5% in clusters of XOR2xp5, AOI22xp33, OAI22xp33, NAND2xp33, NOR2xp33, INVx1 and SDFHx1 at the input stage and the register file. If the measured share leaves the range of 2 to 3%, it stands as an open miss with its figure.
 
 The spares cluster where the B1 changes land:
 
 * In each slice, the balance above one set a square (about 59 um²) lies in the squares over the level-1 reducer lanes, in the middle of the slice near its south edge, with XOR2, AOI22 and OAI22 gates among them. Change 1 makes ``round_up_q`` of each of the eight level-1 lanes load 0 instead of bit 13 of the product.
-* In the top, the three squares of the south strip below the centre of geometry hold the input stage control, where ``voxel_overflow`` sets the new flag, and three squares of the west strip hold the register file and the read data register, where the flag is cleared and read. These six squares take a second set each. Change 2 needs one flop and about a dozen two-input gates.
-* Geometry takes no change, and its spares spread evenly at about three sets a square.
+* In the top, the three squares of the south strip below the centre of geometry hold the input stage control, where ``voxel_overflow`` sets the new flag, and three squares of the west strip hold the register file and the read data register, where the flag is cleared and read. The clusters there hold the balance of the top's spare area. Change 2 needs one flop and about a dozen two-input gates.
+* Geometry takes no change, and its spares spread evenly at four sets a square.
 
 Scan
 ----

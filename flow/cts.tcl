@@ -1,6 +1,7 @@
 # Clock tree
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock.tcl
 read_stage
 read_constraints func
 free_scan_controls
@@ -21,11 +22,14 @@ foreach inst [$block getInsts] {
 }
 puts "Clock pins of [llength $memories] memories taken off their nets"
 
-# Build the trees; at the top, the partitions' insertion delay from their views is left out of the balance,
-# because delay buffers matching it on the strips' registers cost three nanoseconds of latency
+# Build the trees, or at the top the designed trunk and the strips' trees below it
 set insertion [expr {$::env(CTS_MACRO_INSERTION) ? "" : "-no_insertion_delay"}]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion \
-  -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end]
+if {[info exists ::env(CTS_TRUNK_BUFFER)]} {
+  source $::env(FLOW_DIR)/trunk.tcl
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion \
+    -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end]
+}
 
 # Nets of a tree, from its root through the tree's buffers and inverters
 proc tree_nets {root} {
@@ -44,8 +48,13 @@ proc tree_nets {root} {
   return $nets
 }
 
-# Hang each memory clock pin on the leaf net of the nearest register of its own tree
+# Give each memory clock pin a buffer of its own beside the pin, fed from the net that feeds the leaf buffer
+# of the nearest logic register of its tree, so that the memory sees that register's latency. Spare flops
+# and clock gates are passed over: a spare's leaf net runs across a whole square, and a gate's clock input
+# lies a level above the registers. Hung directly on a leaf net 25 to 36 um away, a memory was clocked up
+# to 100 ps late and its inputs took thousands of hold buffers.
 set trees [dict create]
+set hung 0
 foreach memory $memories {
   lassign $memory iterm root
   set root_name [$root getName]
@@ -53,14 +62,15 @@ foreach memory $memories {
     set sinks {}
     foreach net [tree_nets $root] {
       foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK" && ![[[$load getInst] getMaster] isBlock]} {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK" &&
+            [regexp {^(SDF|DFF)} [[$load_inst getMaster] getName]] && ![string match spare_* [$load_inst getName]]} {
           lappend sinks $load
         }
       }
     }
     dict set trees $root_name $sinks
   }
-  lassign [[$iterm getInst] getLocation] mx my
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -76,22 +86,127 @@ foreach memory $memories {
   if {$best eq {}} {
     error "no register on the tree of $root_name for [[$iterm getInst] getName]"
   }
-  $iterm connect [$best getNet]
-  puts [format "  %s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$best getNet] getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [[$best getInst] getName]]
+  set leaf [[[$best getNet] getFirstOutput] getInst]
+  if {![regexp {^BUF} [[$leaf getMaster] getName]]} {
+    error "the leaf of [[$best getInst] getName] is driven by [$leaf getName], not a buffer"
+  }
+  set macro_box [[$iterm getInst] getBBox]
+  set halo [expr {round($::env(FLOORPLAN_HALO) * [$block getDbUnitsPerMicron])}]
+  set half [expr {[[$leaf getMaster] getWidth] / 2}]
+  set bx [expr {2 * $px < [$macro_box xMin] + [$macro_box xMax] ? [$macro_box xMin] - $halo - $half : [$macro_box xMax] + $halo + $half}]
+  set net [add_clock_buffer clk_memory_$hung [$leaf getMaster] $bx $py [[$leaf findITerm A] getNet]]
+  $iterm connect $net
+  puts [format "  %s on clk_memory_%d beside it, fed like %s, %.1f um away" [[$iterm getInst] getName] $hung \
+    [[$best getInst] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr hung
 }
+global_connect
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints func
 free_scan_controls
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Register clock pins below a clock net, through buffers, inverters and clock gates
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        if {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
+          lappend pins [$inst getName]/CLK
+        }
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean register arrival at the slow corner below each root buffer, in ps
+proc root_arrivals {roots} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach {root pins} $roots {
+    set sum 0.0
+    foreach pin $pins {
+      set vertex [lindex [[get_pins $pin] vertices] 0]
+      set sum [expr {$sum + 1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]}]
+    }
+    dict set arrivals $root [expr {$sum / [llength $pins]}]
+  }
+  return $arrivals
+}
+
+# Pad the early trees on the clock port to the latest one. The tree builder hangs the clock gates and the
+# registers on separate trees there, and left the gated registers about 57 ps ahead of the rest, which took
+# over 5,000 hold buffers in geometry.
+if {![info exists ::env(CTS_TRUNK_BUFFER)]} {
+  set roots {}
+  foreach iterm [[[$block findBTerm $::env(CTS_PORT)] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set pins [registers_below [[$inst findITerm Y] getNet]]
+      if {[llength $pins]} {
+        lappend roots [$inst getName] $pins
+      }
+    }
+  }
+  set arrivals [root_arrivals $roots]
+  dict for {root value} $arrivals {
+    puts [format "  tree at %s: %d registers at %.1f ps" $root [llength [dict get $roots $root]] $value]
+  }
+  set pad_delay {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set added 0
+    dict for {root value} $arrivals {
+      set count [expr {$pad_delay eq {} ? 1 : int(round(($latest - $value) / $pad_delay))}]
+      if {$latest - $value > $::env(CTS_PAD_TOLERANCE) && $count > 0} {
+        add_pads $root $count
+        incr added $count
+      }
+    }
+    if {!$added} {
+      break
+    }
+    set before $arrivals
+    set arrivals [root_arrivals $roots]
+    if {$pad_delay eq {}} {
+      dict for {root value} $arrivals {
+        if {$value - [dict get $before $root] > 1.0} {
+          set pad_delay [expr {$value - [dict get $before $root]}]
+          break
+        }
+      }
+      puts [format "  %.1f ps a pad" $pad_delay]
+    }
+  }
+  dict for {root value} $arrivals {
+    puts [format "  tree at %s: registers at %.1f ps after padding" $root $value]
+  }
+}
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 puts "Mean clock arrival at the registers: [format %.1f [mean_clock_arrival clk slow]] ps at the slow corner"
 
 # Repair setup and hold, hold with a small margin
-repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -verbose
+repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -max_iterations $::env(CTS_REPAIR_ITERATIONS) -verbose
+mend_hold $::env(CTS_HOLD_MARGIN)
 
 # Legalize
 detailed_placement

@@ -87,9 +87,36 @@ initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $width $height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Macro stacks grow from the south edge, flush with the core
+# The height at which a macro's pins on a horizontal layer lie on that layer's tracks, at or above (up) or at or
+# below (down) a given height. The kit's memories have their pins 0.012 um off the M4 grid of a row-aligned
+# origin, and the router then leaves shorts and end-of-line markers at every pin.
+proc on_pin_tracks {master y direction} {
+  set lib_master [[ord::get_db] findMaster $master]
+  foreach mterm [$lib_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getDirection] eq "HORIZONTAL"} {
+          set grid [$::block findTrackGrid $layer]
+          lassign [$grid getGridPatternY 0] offset count pitch
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          set y_dbu [to_dbu $y]
+          set steps [expr {($y_dbu + $pin_y - $offset) / double($pitch)}]
+          set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+          return [expr {(round($steps) * $pitch + $offset - $pin_y) / double($::dbu)}]
+        }
+      }
+    }
+  }
+  return $y
+}
+
+# Macro stacks grow from the south edge, flush with the core, or hang from the north edge
 set placed {}
-proc place_stack {position orientation master pattern} {
+proc place_stack {position orientation master pattern {edge south}} {
   set macros [instances_of $master $pattern]
   if {![llength $macros]} {
     error "no $master instance matches $pattern"
@@ -102,13 +129,20 @@ proc place_stack {position orientation master pattern} {
     default { set x [expr {$::core_x0 + $position}] }
   }
   set x [snap $x 0.001]
-  set y $::core_y0
+  switch $edge {
+    south { set y [on_pin_tracks $master $::core_y0 up] }
+    north {
+      set stack [expr {[llength $macros] * $macro_height + ([llength $macros] - 1) * $::env(FLOORPLAN_STACK_GAP)}]
+      set y [on_pin_tracks $master [expr {$::core_y1 - $stack}] down]
+    }
+    default { error "macro stack edge $edge is neither south nor north" }
+  }
   foreach macro $macros {
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation -exact
     $macro setPlacementStatus FIRM
     puts [format "  %-40s %s at (%.3f, %.3f)" [$macro getName] $orientation $x $y]
     lappend ::placed $macro
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $macro_height + $::env(FLOORPLAN_STACK_GAP)}]
   }
   set ::next_x [expr {$x + $macro_width}]
 }
@@ -293,7 +327,23 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no edge in FLOORPLAN_PINS"
   }
 }
+# Keep pins on the vertical layer clear of the power straps on that layer, which run to the die edge
 lassign $::env(FLOORPLAN_PIN_LAYERS) horizontal vertical
-place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks
+set excluded {}
+foreach strap $::env(GRID_STRAPS) {
+  lassign $strap layer strap_width spacing pitch offset
+  if {$layer ne $vertical} {
+    continue
+  }
+  for {set x [expr {$core_x0 + $offset}]} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
+    set x0 [expr {$x - $::env(FLOORPLAN_PIN_STRAP_CLEARANCE)}]
+    set x1 [expr {$x + 2 * $strap_width + $spacing + $::env(FLOORPLAN_PIN_STRAP_CLEARANCE)}]
+    foreach edge {bottom top} {
+      lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $x0 $x1]
+    }
+  }
+}
+puts "  [expr {[llength $excluded] / 4}] strap pairs kept clear of pins"
+place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 write_stage

@@ -1,6 +1,7 @@
 # Global route
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock.tcl
 read_stage
 set ::clock_tree_built 1
 read_constraints func
@@ -37,7 +38,8 @@ report_tns -digits 1
 
 # Repair what the routes broke, and route the changed nets again
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
-repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -verbose
+repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -max_iterations $::env(CTS_REPAIR_ITERATIONS) -verbose
+mend_hold $::env(CTS_HOLD_MARGIN) global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_grt.incremental.rpt

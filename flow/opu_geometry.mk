@@ -20,13 +20,19 @@ FLOORPLAN_EXPECTED_BUFFERS = 2600
 FLOORPLAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 FLOORPLAN_TAP_DISTANCE = 25
 FLOORPLAN_PIN_LAYERS = M4 M5
+FLOORPLAN_PIN_STRAP_CLEARANCE = 0.15
+FLOORPLAN_STACK_GAP = 0.192
 FLOORPLAN_MACROS = \
   {west MY fakeram7_256x32 *key_a.*} \
-  {48 R0 fakeram7_256x34 *level?0?.*} \
-  {abut MY fakeram7_256x34 *level?1?.*} \
-  {92 R0 fakeram7_256x34 *level?2?.*} \
-  {abut MY fakeram7_256x34 *level?3?.*} \
-  {east R0 fakeram7_256x32 *key_b.*}
+  {east R0 fakeram7_256x32 *key_b.*} \
+  {21.52 R0 fakeram7_256x34 *level?0?.*bank0* north} \
+  {abut MY fakeram7_256x34 *level?0?.*bank1* north} \
+  {52.54 R0 fakeram7_256x34 *level?1?.*bank0* north} \
+  {abut MY fakeram7_256x34 *level?1?.*bank1* north} \
+  {83.56 R0 fakeram7_256x34 *level?2?.*bank0* north} \
+  {abut MY fakeram7_256x34 *level?2?.*bank1* north} \
+  {114.58 R0 fakeram7_256x34 *level?3?.*bank0* north} \
+  {abut MY fakeram7_256x34 *level?3?.*bank1* north}
 FLOORPLAN_PINS = \
   {south die 0.20 0.46 {key_*}} \
   {south die 0.46 0.54 {clk rst scan_en test_mode scan_in* scan_out* load_credit feat_tile_done cmd_credit}} \
@@ -67,13 +73,17 @@ STITCH_CHAINS = {clk scan_in[0] scan_out[0]} {clk scan_in[1] scan_out[1]}
 # clock tree and timing repair
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MACRO_CLOCK_PIN = clk
-CTS_HOLD_MARGIN = 5
+CTS_HOLD_MARGIN = 10
+CTS_REPAIR_ITERATIONS = 1500
 CTS_MACRO_INSERTION = 1
+CTS_PORT = clk
+CTS_PAD = BUFx2_ASAP7_75t_L
+CTS_PAD_TOLERANCE = 5
 
 # routing
 ROUTE_ADJUSTMENT = 0.10
 ROUTE_CONGESTION_ITERATIONS = 50
-ROUTE_END_ITERATION = 3
+ROUTE_END_ITERATION = 10
 ROUTE_CLOCK_NDR = 0
 
 # fill

@@ -1,6 +1,7 @@
 # Spare cells
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/regions.tcl
 read_stage
 
 set db [ord::get_db]
@@ -37,20 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Placement regions: the top's strips by their row names, else the whole core
-set regions [dict create]
-foreach row [$block getRows] {
-  set region core
-  regexp {^ROW_([a-z]+)_\d+$} [$row getName] -> region
-  set box [$row getBBox]
-  if {[dict exists $regions $region]} {
-    lassign [dict get $regions $region] x0 y0 x1 y1
-    dict set regions $region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  } else {
-    dict set regions $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+# Placement regions: the top's strips, else the whole core
+set regions [placement_regions $block]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -107,14 +96,15 @@ proc free_spans {x0 y0 x1 y1} {
   return $spans
 }
 
-# Place a set of cells side by side in a free span nearest a point, inputs tied low
+# Place a set of cells side by side in a free span nearest a point, inputs tied low. Where no span holds
+# the whole set, as in the narrow rows beside a macro, each cell goes to the nearest span with room for it.
 proc place_set {prefix cells x y spans} {
-  set best {}
-  set best_distance {}
+  set names [concat [list $::env(SPARE_TIE)] $cells]
   set width 0
-  foreach name $cells {
+  foreach name $names {
     set width [expr {$width + [[find_master $name] getWidth]}]
   }
+  set best {}
   foreach span $spans {
     lassign $span length x0 x1 row_y row
     if {$length < $width} {
@@ -127,10 +117,39 @@ proc place_set {prefix cells x y spans} {
       set best_distance $distance
     }
   }
-  if {$best eq {}} {
-    error "no free row for $prefix"
+  set positions {}
+  if {$best ne {}} {
+    lassign $best cursor row_y row
+    foreach name $names {
+      lappend positions [list $cursor $row_y $row]
+      set cursor [expr {$cursor + [[find_master $name] getWidth]}]
+    }
+  } else {
+    set used [dict create]
+    foreach name $names {
+      set cell_width [[find_master $name] getWidth]
+      set best {}
+      foreach span $spans {
+        lassign $span length x0 x1 row_y row
+        set key "$x0 $row_y"
+        set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+        if {$length - $taken < $cell_width} {
+          continue
+        }
+        set distance [expr {abs($x0 + $taken - $x) + abs($row_y - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best [list [expr {$x0 + $taken}] $row_y $row $key [expr {$taken + $cell_width}]]
+          set best_distance $distance
+        }
+      }
+      if {$best eq {}} {
+        error "no free row for $prefix"
+      }
+      lassign $best cell_x row_y row key taken
+      dict set used $key $taken
+      lappend positions [list $cell_x $row_y $row]
+    }
   }
-  lassign $best cursor row_y row
 
   set tie [odb::dbInst_create $::block [find_master $::env(SPARE_TIE)] ${prefix}_tie]
   set low [odb::dbNet_create $::block ${prefix}_low]
@@ -165,11 +184,11 @@ proc place_set {prefix cells x y spans} {
   }
 
   # Keep the gates and ties from repair; flops stay free, since the tree builder stops on a dont_touch sink
-  foreach inst $placed {
+  foreach inst $placed position $positions {
+    lassign $position cell_x row_y row
     $inst setOrient [$row getOrient]
-    $inst setLocation [expr {round($cursor)}] $row_y
+    $inst setLocation [expr {round($cell_x)}] $row_y
     $inst setPlacementStatus PLACED
-    set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
     if {![string match SDF* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }

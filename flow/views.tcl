@@ -37,5 +37,12 @@ if {[file exists $spef]} {
   set_layers
   estimate_parasitics -placement
 }
+# Mean register latency at the slow corner, which the top's clock trunk adds to the pin's arrival
+if {$corner eq "SS"} {
+  set channel [open $views/$level.insertion w]
+  puts $channel [format %.1f [mean_clock_arrival clk]]
+  close $channel
+  puts "Wrote $views/$level.insertion"
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 puts "Wrote $views/${level}_$corner.lib"

@@ -145,7 +145,10 @@ set core [$block getCoreArea]
 set macros {}
 if {[info exists ::env(FLOORPLAN_MACROS)]} {
   foreach stack $::env(FLOORPLAN_MACROS) {
-    lassign $stack position orientation master pattern
+    lassign $stack position orientation master pattern edge
+    if {$edge eq ""} {
+      set edge south
+    }
     set found 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $master || ![string match $pattern [string map {\\ {}} [$inst getName]]]} {
@@ -160,6 +163,13 @@ if {[info exists ::env(FLOORPLAN_MACROS)]} {
       if {($position eq "west" && [$box xMin] != [$core xMin]) || ($position eq "east" && [$box xMax] != [$core xMax])} {
         fail "macro [$inst getName] is not flush with the $position edge of the core"
       }
+      set stack_low [expr {$found == 1 ? [$box yMin] : min($stack_low, [$box yMin])}]
+      set stack_high [expr {$found == 1 ? [$box yMax] : max($stack_high, [$box yMax])}]
+    }
+    # A stack stands within one M4 pitch of its edge, the step that puts its pins on tracks
+    if {$found && (($edge eq "south" && $stack_low - [$core yMin] > 0.048 * $dbu) ||
+                   ($edge eq "north" && [$core yMax] - $stack_high > 0.048 * $dbu))} {
+      fail "macro stack $pattern does not stand at the $edge edge of the core"
     }
     if {!$found} {
       fail "no $master matches $pattern"

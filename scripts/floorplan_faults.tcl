@@ -19,6 +19,28 @@ $turned setOrient [expr {[$turned getOrient] eq "R0" ? "MX" : "R0"}]
 $turned setLocation {*}$location
 puts "FAULT macro [$turned getName] turned to [$turned getOrient]"
 
+# Lift another macro 1 um off the core edge that it stands at
+set core [$block getCoreArea]
+set lifted {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || $inst eq $turned} {
+    continue
+  }
+  set box [$inst getBBox]
+  set gap [expr {min([$box yMin] - [$core yMin], [$core yMax] - [$box yMax])}]
+  if {$lifted eq {} || $gap < $lifted_gap} {
+    set lifted $inst
+    set lifted_gap $gap
+  }
+}
+if {$lifted ne {}} {
+  set box [$lifted getBBox]
+  set step [expr {[$box yMin] - [$core yMin] <= [$core yMax] - [$box yMax] ? $dbu : -$dbu}]
+  $lifted setPlacementStatus PLACED
+  $lifted setLocation [lindex [$lifted getLocation] 0] [expr {[lindex [$lifted getLocation] 1] + $step}]
+  puts "FAULT macro [$lifted getName] lifted 1 um off its edge"
+}
+
 # Move the first signal pin to the opposite edge
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {

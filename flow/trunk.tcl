@@ -1,0 +1,201 @@
+# Clock trunk of the top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+set repeat [expr {round($::env(CTS_TRUNK_REPEAT) * $dbu)}]
+set trunk_y [expr {[$core yMin] + round($::env(CTS_TRUNK_Y) * $dbu)}]
+
+# Repeaters from one point to another along the trunk's height; returns the last output net
+proc add_run {prefix from_x to_x input} {
+  set net $input
+  set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / double($::repeat))))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
+    set net [add_clock_buffer ${prefix}_$step $::trunk_master $x $::trunk_y $net]
+  }
+  return $net
+}
+
+# Take every sink off the port's net
+set clock_net [[$block findBTerm clk] getNet]
+set partition_pins {}
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins $iterm
+  } else {
+    lappend top_sinks $iterm
+  }
+}
+foreach iterm [concat $partition_pins $top_sinks] {
+  $iterm disconnect
+}
+puts "Trunk: [llength $partition_pins] partition clock pins, [llength $top_sinks] top sinks"
+
+# Find the split below the centre of the partition row
+set row_west {}
+set row_east {}
+foreach iterm $partition_pins {
+  set box [[$iterm getInst] getBBox]
+  set row_west [expr {$row_west eq {} ? [$box xMin] : min($row_west, [$box xMin])}]
+  set row_east [expr {$row_east eq {} ? [$box xMax] : max($row_east, [$box xMax])}]
+}
+set split_x [expr {($row_west + $row_east) / 2}]
+
+# Run the spine from the port along the south strip to the split
+set port_box [[$block findBTerm clk] getBBox]
+set root_x [expr {[$core xMin] + 2 * $dbu}]
+set root [add_clock_buffer clk_trunk_root $trunk_master $root_x [$port_box yMin] $clock_net]
+set split [add_run clk_trunk_spine $root_x $split_x $root]
+puts [format "Trunk: split at x = %.1f um" [expr {$split_x / double($dbu)}]]
+
+# Branch to each partition pin, with its driver at the split and a tap for the top's registers at the pin
+set partitions {}
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver [add_clock_buffer clk_trunk_${name}_0 $trunk_master $split_x $trunk_y $split]
+  set tap [add_run clk_trunk_$name $split_x $pin_x $driver]
+  $iterm connect $tap
+  set last [[$tap getFirstOutput] getInst]
+  set feed [[$last findITerm A] getNet]
+  set top_tap [add_clock_buffer clk_trunk_top_$name $trunk_master $pin_x $trunk_y $feed]
+  set partition_box [[$iterm getInst] getBBox]
+  dict set partitions $name [dict create driver clk_trunk_${name}_0 last [$last getName] top clk_trunk_top_$name \
+    net $top_tap west [$partition_box xMin] east [$partition_box xMax]]
+  puts [format "  %s: pin at x = %.1f um, %.1f um from the split" $name [expr {$pin_x / double($dbu)}] \
+    [expr {abs($pin_x - $split_x) / double($dbu)}]]
+}
+
+# Partition whose column lies nearest a point
+proc nearest_partition {x} {
+  set best {}
+  dict for {name partition} $::partitions {
+    set distance [expr {max(0, [dict get $partition west] - $x, $x - [dict get $partition east])}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Hang each of the top's sinks on the tap of the partition it lies beside
+foreach iterm $top_sinks {
+  set name [nearest_partition [lindex [[$iterm getInst] getLocation] 0]]
+  $iterm connect [dict get $partitions $name net]
+}
+global_connect
+
+# Build trees below the top taps, every clock gate and the register port clock
+set tree_nets [list [[[$block findBTerm csr_clk] getNet] getName]]
+dict for {name partition} $partitions {
+  lappend tree_nets [[dict get $partition net] getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end]
+
+# Arrivals at the slow corner, in ps, after the tree
+set ::clock_tree_built 1
+read_constraints func
+free_scan_controls
+set_propagated_clock [all_clocks]
+
+# Register arrival of each branch: the partition's pin plus its own insertion delay, and the mean over the
+# top's registers beside it
+proc branch_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {name partition} $::partitions {
+    set master [[[$::block findInst $name] getMaster] getName]
+    set channel [open $::env(BUILD_DIR)/../$master/views/$master.insertion]
+    set insertion [string trim [read $channel]]
+    close $channel
+    set vertex [lindex [[get_pins $name/clk] vertices] 0]
+    set pin [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]
+    dict set arrivals $name [expr {1e12 * $pin + $insertion}]
+  }
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [nearest_partition [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 0]]
+    dict lappend sums $name [expr {1e12 * [dict get $corners slow]}]
+  }
+  dict for {name partition} $::partitions {
+    if {[dict exists $sums $name]} {
+      set values [dict get $sums $name]
+      dict set arrivals top_$name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    } else {
+      dict set arrivals top_$name [dict get $arrivals $name]
+    }
+  }
+  return $arrivals
+}
+
+# Pads that each branch needs: first the top's registers matched to their partition, then every branch to
+# the latest, at a measured delay for each pad. A pad moves everything below it by the same delay, so the
+# arrivals are taken once a round and not after every pad.
+proc plan_pads {arrivals pad_delay} {
+  set plan {}
+  set latest {}
+  dict for {name partition} $::partitions {
+    set offset [expr {[dict get $arrivals top_$name] - [dict get $arrivals $name]}]
+    set count [expr {int(round(abs($offset) / $pad_delay))}]
+    dict set plan [dict get $partition [expr {$offset < 0 ? "top" : "last"}]] $count
+    dict set latest $name [expr {max([dict get $arrivals $name], [dict get $arrivals top_$name])}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  dict for {name partition} $::partitions {
+    dict set plan [dict get $partition driver] [expr {int(round(($target - [dict get $latest $name]) / $pad_delay))}]
+  }
+  return $plan
+}
+
+# Measure a pad's delay on the first branch, then pad in rounds until every branch is within the tolerance
+set tolerance $::env(CTS_PAD_TOLERANCE)
+set arrivals [branch_arrivals]
+dict for {name value} $arrivals {
+  puts [format "  %s: registers at %.1f ps before padding" $name $value]
+}
+set probe [lindex [dict keys $partitions] 0]
+add_pads [dict get $partitions $probe driver] 1
+set probed [branch_arrivals]
+set pad_delay [expr {[dict get $probed $probe] - [dict get $arrivals $probe]}]
+set arrivals $probed
+puts [format "Trunk: %.1f ps a pad" $pad_delay]
+set pads 1
+for {set round 1} {$round <= 3} {incr round} {
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+  puts [format "Trunk: round %d, register arrivals spread over %.1f ps" $round $spread]
+  if {$spread <= 2 * $tolerance} {
+    break
+  }
+  set added 0
+  dict for {inst_name count} [plan_pads $arrivals $pad_delay] {
+    if {$count > 0} {
+      add_pads $inst_name $count
+      incr added $count
+    }
+  }
+  if {!$added} {
+    break
+  }
+  incr pads $added
+  set arrivals [branch_arrivals]
+}
+dict for {name partition} $partitions {
+  puts [format "  %s: partition registers at %.1f ps, top registers beside it at %.1f ps" $name \
+    [dict get $arrivals $name] [dict get $arrivals top_$name]]
+}
+puts "Trunk: $pads pads"
