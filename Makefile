@@ -2,6 +2,7 @@
 
 LEVEL ?= $(or $(word 2,$(subst /, ,$(firstword $(filter build/%,$(MAKECMDGOALS))))),opu_slice)
 THREADS ?= 4
+ROUTE_THREADS ?= 7
 PYTHON ?= /usr/bin/python3
 export PYTHON
 
@@ -84,7 +85,7 @@ export SDC_DIR := constraints
 export PLAIN_FLOPS := $(B)/1_synth.plain
 
 SDC_FILES := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # The settings of a stage, as text for its stamp
 settings = $(foreach v,$(sort $(filter $(1),$(.VARIABLES))),$(v)=$($(v)))
@@ -167,6 +168,8 @@ $(B)/5_1_grt.odb: $(B)/stamps/global_route
 $(B)/stamps/detail_route: $(B)/5_1_grt.odb FORCE
 	$(call stamp,ROUTE_END_ITERATION ROUTING_LAYERS,flow/detail_route.tcl flow/common.tcl $<)
 
+# Detailed route takes most of a run's time, so it gets more threads
+$(B)/5_2_route.odb: private THREADS = $(ROUTE_THREADS)
 $(B)/5_2_route.odb: $(B)/stamps/detail_route
 	$(call openroad_stage,$(B)/5_1_grt.odb,detail_route)
 

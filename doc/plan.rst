@@ -348,7 +348,7 @@ The top's registers hang on taps, one beside each partition pin, fed from the in
 Power grid
 ----------
 
-Each partition has M1 and M2 rails and M5 straps, which cross the macros' M4 stripes and serve as the partition's power pins. The top has M6 and M7 straps over the whole die, which meet the partitions' M5 straps, and its own rails and straps in the strips. Static drop adds from level to level, so the specification's 3% per rail at 0.63 V (18.9 mV) is shared as 2.0% inside each partition, from its M5 pins to its cells and macros, and 1.0% in the top, from its M7 straps down to the partition pins and its own rails.
+Each partition has M1 and M2 rails and M5 straps, which cross the macros' M4 stripes and serve as the partition's power pins. The top has M6 and M7 straps over the whole die, which meet the partitions' M5 straps, and its own rails and M3 straps in the strips. The strips' straps are on M3 and not M5, because an M5 strap in the south or north strip would lie across a partition's M5 pins on the strip edge, and the partitions stand at offsets that no one strap pitch could clear. Static drop adds from level to level, so the specification's 3% per rail at 0.63 V (18.9 mV) is shared as 2.0% inside each partition, from its M5 pins to its cells and macros, and 1.0% in the top, from its M7 straps down to the partition pins and its own rails.
 
 ===================  ===========  ==========  ========================================  =========================
 Level                Share        Drop (mV)   Macros at SS                              Macro power

@@ -39,8 +39,9 @@ FLOORPLAN_PINS = \
 
 # power grid
 GRID_PIN_LAYER = M7
-GRID_STRAPS = {M5 0.12 0.072 5.4 1.35} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.096 10.8 2.0}
-GRID_CONNECTIONS = {M2 M5} {M5 M6} {M6 M7 0.078}
+# The strips' straps run on M3, since M5 straps there would block the partitions' M5 pins on the strip edges
+GRID_STRAPS = {M3 0.09 0.09 5.4 1.35} {M6 0.288 0.096 5.4 0.513} {M7 0.544 0.096 10.8 2.0}
+GRID_CONNECTIONS = {M2 M3} {M3 M6} {M6 M7 0.078}
 GRID_MACRO_HALO = 0
 GRID_MACRO_CONNECTIONS = {M5 M6}
 

@@ -22,3 +22,7 @@ R20,opu_geometry,synthesis,LEVELS 3,,,,,,19642,,,R05_outlines.rst
 R21,opu_slice,synthesis,LEVELS 5,,,,,,23548,,,R05_outlines.rst
 R22,opu_geometry,synthesis,LEVELS 5,,,,,,21486,,,R05_outlines.rst
 R23,all levels,flat timing (placement estimate),integrated,173.2,0.0,-13.5,,,120593,,,R05_outlines.rst
+R24,opu_slice,final (GDS),integrated,100.1,0.0,0.3,0,12,26717,3696.3,54.95,R24_pin_access.rst
+R25,opu_geometry,global route,integrated,,,,0,,,,,R25_geometry_floorplan_and_hold.rst
+R26,opu_geometry,clock tree (hold repair trial),integrated,123.3,0.0,0.0,,,,,,R25_geometry_floorplan_and_hold.rst
+R27,opu_top,clock tree (trunk trial),integrated,,,,,,,,,R27_top_trunk.rst

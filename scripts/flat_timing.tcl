@@ -47,7 +47,7 @@ foreach {instance spef} $::env(SPEFS) {
   }
 }
 
-# Constrain the top's functional mode; the derates are the SDC's
+# Constrain the top in the given mode; the derates are the SDC's
 if {$::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
