@@ -205,7 +205,8 @@ report_clock_skew -hold -digits 1
 puts "Mean clock arrival at the registers: [format %.1f [mean_clock_arrival clk slow]] ps at the slow corner"
 
 # Repair setup and hold, hold with a small margin
-repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -max_iterations $::env(CTS_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -max_iterations $::env(CTS_REPAIR_ITERATIONS) \
+  -max_buffer_percent $::env(CTS_MAX_BUFFER_PERCENT) -verbose
 mend_hold $::env(CTS_HOLD_MARGIN)
 
 # Legalize

@@ -3,6 +3,16 @@
 source $::env(FLOW_DIR)/common.tcl
 read_stage
 global_connect
+
+# Rename nets that share an instance's name, since the SPEF name map then reads their nodes as pins
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets named like an instance"
 write_stage
 
 # Netlist without fill and taps, and the DEF for streaming

@@ -38,7 +38,8 @@ report_tns -digits 1
 
 # Repair what the routes broke, and route the changed nets again
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
-repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -max_iterations $::env(CTS_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -max_iterations $::env(CTS_REPAIR_ITERATIONS) \
+  -max_buffer_percent $::env(CTS_MAX_BUFFER_PERCENT) -verbose
 mend_hold $::env(CTS_HOLD_MARGIN) global_routing
 global_route -start_incremental
 detailed_placement

@@ -51,23 +51,40 @@ set root [add_clock_buffer clk_trunk_root $trunk_master $root_x [$port_box yMin]
 set split [add_run clk_trunk_spine $root_x $split_x $root]
 puts [format "Trunk: split at x = %.1f um" [expr {$split_x / double($dbu)}]]
 
-# Branch to each partition pin, with its driver at the split and a tap for the top's registers at the pin
+# Branch to each partition pin, with its driver at the split and a tap for the top's registers at the pin.
+# Every branch is as long as the longest and has as many repeaters: a nearer pin's branch runs past it and
+# turns back. Padding the near branches instead took 11 BUFx2 pads for geometry, which matched at SS but
+# left its registers 110 ps ahead of slice 0's at FF.
+set longest 0
+foreach iterm $partition_pins {
+  set box [$iterm getBBox]
+  set longest [expr {max($longest, abs(([$box xMin] + [$box xMax]) / 2 - $split_x))}]
+}
+set steps [expr {max(1, int(ceil($longest / double($repeat))))}]
 set partitions {}
 foreach iterm $partition_pins {
   set name [[$iterm getInst] getName]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set driver [add_clock_buffer clk_trunk_${name}_0 $trunk_master $split_x $trunk_y $split]
-  set tap [add_run clk_trunk_$name $split_x $pin_x $driver]
+  set direction [expr {$pin_x < $split_x ? -1 : 1}]
+  set turn_x [expr {$split_x + $direction * ($longest + abs($pin_x - $split_x)) / 2}]
+  set tap [add_clock_buffer clk_trunk_${name}_0 $trunk_master $split_x $trunk_y $split]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set travel [expr {$longest * $step / double($steps)}]
+    set out [expr {abs($turn_x - $split_x)}]
+    set x [expr {$travel <= $out ? $split_x + $direction * $travel : $turn_x - $direction * ($travel - $out)}]
+    set tap [add_clock_buffer clk_trunk_${name}_$step $trunk_master [expr {round($x)}] $trunk_y $tap]
+  }
+  set driver clk_trunk_${name}_0
   $iterm connect $tap
   set last [[$tap getFirstOutput] getInst]
-  set feed [[$last findITerm A] getNet]
-  set top_tap [add_clock_buffer clk_trunk_top_$name $trunk_master $pin_x $trunk_y $feed]
   set partition_box [[$iterm getInst] getBBox]
-  dict set partitions $name [dict create driver clk_trunk_${name}_0 last [$last getName] top clk_trunk_top_$name \
-    net $top_tap west [$partition_box xMin] east [$partition_box xMax]]
-  puts [format "  %s: pin at x = %.1f um, %.1f um from the split" $name [expr {$pin_x / double($dbu)}] \
-    [expr {abs($pin_x - $split_x) / double($dbu)}]]
+  dict set partitions $name [dict create driver $driver last [$last getName] feed [[$last findITerm A] getNet] \
+    pin_x $pin_x west [$partition_box xMin] east [$partition_box xMax] south [$partition_box yMin] \
+    north [$partition_box yMax] groups {}]
+  puts [format "  %s: pin at x = %.1f um, %.1f um from the split, branch of %d repeaters turning at x = %.1f um" \
+    $name [expr {$pin_x / double($dbu)}] [expr {abs($pin_x - $split_x) / double($dbu)}] $steps \
+    [expr {$turn_x / double($dbu)}]]
 }
 
 # Partition whose column lies nearest a point
@@ -83,17 +100,46 @@ proc nearest_partition {x} {
   return $best
 }
 
-# Hang each of the top's sinks on the tap of the partition it lies beside
+# Group of a point: the partition whose column it lies in or nearest, and the strip, south, north or west
+proc group_of {x y} {
+  set name [nearest_partition $x]
+  set partition [dict get $::partitions $name]
+  if {$y < [dict get $partition south]} {
+    return [list $name south]
+  } elseif {$y > [dict get $partition north]} {
+    return [list $name north]
+  }
+  return [list $name west]
+}
+
+# Hang each of the top's sinks on a tap for its group, fed like the partition's last repeater. A tap of the
+# north strip stands above the pin and its wire crosses the partition; one tree for a partition's south and
+# north strips together spanned 110 um and left some registers 100 ps late at FF.
 foreach iterm $top_sinks {
-  set name [nearest_partition [lindex [[$iterm getInst] getLocation] 0]]
-  $iterm connect [dict get $partitions $name net]
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [group_of $x $y] name strip
+  set partition [dict get $partitions $name]
+  if {![dict exists $partition groups $strip]} {
+    switch $strip {
+      south { set tap_x [dict get $partition pin_x]; set tap_y $trunk_y }
+      north { set tap_x [dict get $partition pin_x]; set tap_y [expr {([dict get $partition north] + [$core yMax]) / 2}] }
+      west { set tap_x [expr {([$core xMin] + [dict get $partition west]) / 2}]; set tap_y [expr {([$core yMin] + [$core yMax]) / 2}] }
+    }
+    set tap_name clk_trunk_top_${name}_$strip
+    set net [add_clock_buffer $tap_name $trunk_master $tap_x [expr {round($tap_y)}] [dict get $partition feed]]
+    dict set partitions $name groups $strip [dict create tap $tap_name net $net]
+    set partition [dict get $partitions $name]
+  }
+  $iterm connect [dict get $partition groups $strip net]
 }
 global_connect
 
 # Build trees below the top taps, every clock gate and the register port clock
 set tree_nets [list [[[$block findBTerm csr_clk] getNet] getName]]
 dict for {name partition} $partitions {
-  lappend tree_nets [[dict get $partition net] getName]
+  dict for {strip group} [dict get $partition groups] {
+    lappend tree_nets [[dict get $group net] getName]
+  }
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -129,15 +175,18 @@ proc branch_arrivals {} {
   }
   set sums {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set name [nearest_partition [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 0]]
-    dict lappend sums $name [expr {1e12 * [dict get $corners slow]}]
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lassign [group_of $x $y] name strip
+    dict lappend sums "$name $strip" [expr {1e12 * [dict get $corners slow]}]
   }
   dict for {name partition} $::partitions {
-    if {[dict exists $sums $name]} {
-      set values [dict get $sums $name]
-      dict set arrivals top_$name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    } else {
-      dict set arrivals top_$name [dict get $arrivals $name]
+    dict for {strip group} [dict get $partition groups] {
+      if {[dict exists $sums "$name $strip"]} {
+        set values [dict get $sums "$name $strip"]
+        dict set arrivals "$name $strip" [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      } else {
+        dict set arrivals "$name $strip" [dict get $arrivals $name]
+      }
     }
   }
   return $arrivals
@@ -150,10 +199,16 @@ proc plan_pads {arrivals pad_delay} {
   set plan {}
   set latest {}
   dict for {name partition} $::partitions {
-    set offset [expr {[dict get $arrivals top_$name] - [dict get $arrivals $name]}]
-    set count [expr {int(round(abs($offset) / $pad_delay))}]
-    dict set plan [dict get $partition [expr {$offset < 0 ? "top" : "last"}]] $count
-    dict set latest $name [expr {max([dict get $arrivals $name], [dict get $arrivals top_$name])}]
+    set branch [dict get $arrivals $name]
+    dict for {strip group} [dict get $partition groups] {
+      set branch [expr {max($branch, [dict get $arrivals "$name $strip"])}]
+    }
+    dict set plan [dict get $partition last] [expr {int(round(($branch - [dict get $arrivals $name]) / $pad_delay))}]
+    dict for {strip group} [dict get $partition groups] {
+      set offset [expr {$branch - [dict get $arrivals "$name $strip"]}]
+      dict set plan [dict get $group tap] [expr {int(round($offset / $pad_delay))}]
+    }
+    dict set latest $name $branch
   }
   set target [tcl::mathfunc::max {*}[dict values $latest]]
   dict for {name partition} $::partitions {
@@ -194,8 +249,7 @@ for {set round 1} {$round <= 3} {incr round} {
   incr pads $added
   set arrivals [branch_arrivals]
 }
-dict for {name partition} $partitions {
-  puts [format "  %s: partition registers at %.1f ps, top registers beside it at %.1f ps" $name \
-    [dict get $arrivals $name] [dict get $arrivals top_$name]]
+dict for {name value} $arrivals {
+  puts [format "  %s: registers at %.1f ps after padding" $name $value]
 }
 puts "Trunk: $pads pads"

@@ -26,3 +26,5 @@ R24,opu_slice,final (GDS),integrated,100.1,0.0,0.3,0,12,26717,3696.3,54.95,R24_p
 R25,opu_geometry,global route,integrated,,,,0,,,,,R25_geometry_floorplan_and_hold.rst
 R26,opu_geometry,clock tree (hold repair trial),integrated,123.3,0.0,0.0,,,,,,R25_geometry_floorplan_and_hold.rst
 R27,opu_top,clock tree (trunk trial),integrated,,,,,,,,,R27_top_trunk.rst
+R28,opu_slice,sign-off (PASS),integrated,111.1,0.0,0.2,0,0,26502,3722.3,55.17,R28_partitions_final.rst
+R29,opu_geometry,sign-off (FAIL: clocks),integrated,92.5,0.0,2.1,0,0,30324,4541.5,55.19,R28_partitions_final.rst
