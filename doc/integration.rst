@@ -1,7 +1,7 @@
 Uzhhorod-OPU integration notes
 ==============================
 
-Uzhhorod-OPU is a hard block of 582 x 116 um in ASAP7, clocked at 1.0 GHz. It sits between the voxelizer to the south and the NPU bridge to the north, takes voxel tiles on its south edge and returns pooled parents and level tables on its north edge. Its register port, clocks, resets and scan ports lie on the west edge. These notes give what you need to place, connect and time the block in the SoC. What each port and register does is specified in the Uzhhorod-OPU interface, and how the block is built in the Uzhhorod-OPU specification.
+Uzhhorod-OPU is a hard block of 628.3 x 116.6 um in ASAP7, clocked at 1.0 GHz. It sits between the voxelizer to the south and the NPU bridge to the north, takes voxel tiles on its south edge and returns pooled parents and level tables on its north edge. Its register port, clocks, resets and scan ports lie on the west edge. These notes give what you need to place, connect and time the block in the SoC. What each port and register does is specified in the Uzhhorod-OPU interface, and how the block is built in the Uzhhorod-OPU specification.
 
 What you receive
 ----------------
@@ -29,10 +29,10 @@ Edge              Pins
 ================  ============================================================================
 South             ``s_vox_*``. Lane s of the features (``s_vox_tdata[64s+63:64s]``) lies under
                   slice s, and the code, ``s_vox_tvalid``, ``s_vox_tlast`` and ``s_vox_tready``
-                  lie near x = 298 um.
+                  lie under geometry, between x = 275 and 367 um.
 North             ``m_feat_*`` and ``m_geo_*``. ``m_feat_tready`` and the ``m_feat`` valid,
-                  level and last pins lie at x = 298 um, each 64-bit lane of ``m_feat_tdata``
-                  within about 15 um of x = 121.5, 231, 365 and 474.5 um (lanes 0 to 3),
+                  level and last pins lie between x = 309 and 329 um, each 64-bit lane of ``m_feat_tdata``
+                  between x = 110 and 127, 225 and 242, 400 and 417, and 515 and 532 um (lanes 0 to 3),
                   and ``m_geo_*`` above geometry, east of the centre.
 West              ``clk`` and ``rst_n`` at the south end, then the scan ports, then
                   ``csr_clk``, ``csr_rst_n`` and the register port in the northern half.

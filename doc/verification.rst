@@ -65,6 +65,33 @@ Gate-level runs
 
 Sign-off runs the bench on each level's synthesized and final netlists from three random starts and from all ones, with the other levels as RTL. The RTL first carried internal assertions, and these fired from random starts in the first cycles, before the reset had passed the top's distribution registers, so every gate-level run failed. The RTL therefore has no internal assertions, and the testbench checks the same rules at the ports. On that RTL, all twelve runs pass on the synthesized netlists of every level and on the slice's routed netlist, from every start. The four-state Icarus run (``make check-fourstate``) also finds no unknown control output after reset on the RTL and on the synthesized netlists.
 
+Project checks
+--------------
+
+Sign-off does not measure a few targets, and the project's own scripts cover them. Each fails when it can't run, and each has a self-test in ``make own-checks-selftest`` that plants a fault and expects the failure.
+
+==========================  ==================================================================  ===============================================
+Check                       What it does                                                        Self-test
+==========================  ==================================================================  ===============================================
+``make check-fourstate``    Icarus run of the RTL, the synthesized and the final netlists with  RTL with one reset removed must show an
+                            X on every register at start; no control output may be unknown      unknown ``m_geo_tvalid``
+                            after reset
+``make check-slvt-share``   counts SLVT cells of each level's newest database (at most 32%)     a netlist over the limit
+``make check-flat-timing``  reads every level's final netlist and SPEF into one ``sta``          geometry's SPEF with one net in fifty removed
+                            session and times setup at SS and hold at FF in both modes
+``make check-scan-shift``   shifts random patterns through every chain of the top's final       a broken chain and a flop held in capture
+                            netlist with the partitions' netlists linked
+``make check-layout``       partition sizes against the floorplan table, the top's outline      a database with deleted spares, a widened
+                            and channels, utilization, spare share and the spares in every      channel, a row in a channel, a changed die and
+                            25 um square                                                        extra cells
+``make check-floorplan``    settings, macros, keep-outs, pin sides and scan flops against the   a turned macro, a lifted stack, a moved pin, a
+                            specification on the placed database (in CI)                        cell in a keep-out and a plain flop
+==========================  ==================================================================  ===============================================
+
+The constraints set no slew limit on clock paths (``set_max_transition -clock_path``), so no own clock slew script is needed. Sign-off's clock check measures the clock-pin slew against 60 ps at TT.
+
+Results on the partitions of runs R28 and R29: the four-state run passes on the RTL and the synthesized netlists, the SLVT share is 2.9% in the slice, 4.7% in geometry and 1.3% in the top's placement, and the layout check passes sizes, spare share, chains and squares at both partitions but fails utilization (55.17% against 53%, 55.19% against 52%). Flat timing and the scan shift need the top's final netlist and were not run on this pass.
+
 Not covered
 -----------
 

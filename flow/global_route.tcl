@@ -26,8 +26,10 @@ if {!$::env(ROUTE_CLOCK_NDR)} {
   puts "Non-default rules taken off $cleared clock nets"
 }
 
+# A level may go on to detailed route with overflow left, so that its markers are measured there
+set congestion [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 pin_access
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion \
   -congestion_report_file $::env(REPORT_DIR)/5_1_grt.congestion.rpt -verbose
 
 # Judge timing on the routes before the detailed router commits them
@@ -43,7 +45,7 @@ repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -m
 mend_hold $::env(CTS_HOLD_MARGIN) global_routing
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_grt.incremental.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORT_DIR)/5_1_grt.incremental.rpt
 check_placement -verbose
 
 # Diodes where a net breaks the antenna rules

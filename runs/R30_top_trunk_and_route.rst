@@ -1,0 +1,56 @@
+R30: the top's trunk on routed partition views, and its global route
+====================================================================
+
+The top was placed again on the routed views of R28 and R29 (their LEF pins moved with the new
+floorplans), and its clock tree stage was run three times while the trunk script changed.
+
+First, each branch ran straight from the split to its pin, and BUFx2 pads at the split made up the
+difference: 11 pads on geometry's branch and 4 on slice 0's top registers. At SS the ten arrivals came
+within 20 ps, but at FF the pads lose more delay than the repeaters and wires do, and the reference
+register of the input ports, in geometry's group, read 110 ps ahead of slice 0's input lanes:
+
+::
+
+   377.5 ^ spare_north_15_0_6/CLK (SDFHx1_ASAP7_75t_L)          [reference of the input delay]
+   488.9 ^ u_input_lane0.lane_pin[13]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   -95.6   slack (VIOLATED)
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Second, every branch was given the longest branch's length and number of repeaters, turning back past a
+nearer pin, and the pads became BUFx12f, the trunk's own cell. The partitions' pins then arrived within
+37 ps of one another before padding. The top's registers still shared one tap a partition, and a tap's
+tree spanned its partition's south and north strips, so some registers sat 100 ps from the others.
+
+Third, the top's registers were split by strip: south, north and, beside slice 0, the west strip, each
+with its own tap fed like the branch's last repeater. Three rounds of padding gave:
+
+::
+
+   Trunk: 15.8 ps a pad
+   Trunk: round 1, register arrivals spread over 175.9 ps
+   Trunk: round 2, register arrivals spread over 34.8 ps
+   Trunk: round 3, register arrivals spread over 33.0 ps
+   Trunk: 102 pads
+   Mean clock arrival at the registers: 682.6 ps at the slow corner
+
+Hold at FF still needs many buffers, because groups matched at SS spread at FF. The worst paths run
+between strips along the chains and from the input ports. Repair got a limit of 45% of the top's cells in
+buffers (``CTS_MAX_BUFFER_PERCENT``), against the stock 20%, which the first two tries hit:
+
+::
+
+   [INFO RSZ-0046] Found 4207 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4409 hold buffers.
+   Hold mending: 1811 buffers
+   worst slack min -41.9
+
+The setup figure of the stage, -661 ps, is a scan path: the chain stitched in bands runs from the last
+spare flop of the south strip, at the east end, to the reset stage in the west strip, 600 um away. The flow
+times scan paths at the functional clock because it leaves the scan enable free, and sign-off's functional
+mode holds the enable low, so it does not see the path. Shift timing at 10 ns covers it.
+
+The first global route of the top did not converge. After 50 extra iterations the router began to take
+the clock trees' non-default rule off net by net (``GRT-0273``) and was stopped after 45 minutes. The
+second try routes the top's clocks at plain spacing (``ROUTE_CLOCK_NDR = 0``), allows 20 extra iterations
+and goes on with any overflow left (``ROUTE_ALLOW_CONGESTION = 1``), so that the top reaches a routed
+database and its markers are measured.

@@ -4,34 +4,39 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ![opu_top after placement: four slices and geometry between the south, north and west strips](runs/opu_top_place.png)
 
+![opu_geometry routed, with the level tables hanging from the north edge](runs/opu_geometry_route.png)
+
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the testbench and the flow through detailed placement are complete at full size, and every level places at 1.0 GHz with setup met at SS. The flow continues to routing, GDS and sign-off: the slice has reached GDS and a first full sign-off run (SIGNOFF FAIL, 20 checks passed, 8 failed), geometry overflows at global route over its level-table islands, and the top's designed clock trunk is not built yet. Every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. `opu_slice` is signed off (`SIGNOFF PASS opu_slice: 27 passed`, run R28, recorded in `runs/signoff.csv`). `opu_geometry` is routed clean and passes 26 sign-off checks, but fails the clock-pin slew at 54 of 6,113 pins (run R29). `opu_top` has its designed clock trunk (run R30) and is being routed. Every open item stands in `signoff/pending` with its figure.
 
-Function and placement figures come from commit 707a19c, the routed slice from the flow of commit d4c2d6f. The RTL of commit 787644d differs from both only by the removal of internal assertions, which synthesis ignores.
+The RTL is frozen at commit 787644d: `rtl/` and `tb/` have not changed since. The runs of the first full pass called for no RTL change, and a later one needs a reason from a report, a review or a failing test.
+
+The partitions' figures come from the flow of commit 535c96d (runs R28 and R29). The function figures come from `make test` on that commit and from the sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with 5% OCV | placed setup WNS +173 ps (slice), +176 ps (geometry), +199 ps (top); flat +173 ps | R08 to R10, R23 |
-| Core clock, routed | as above, extracted | slice +114.5 ps setup, -0.015 ps hold at FF | R14 |
-| Tile rate | at most 2,300 cycles a tile | 2,297 cycles | `+test=workload` |
-| Command queue | sized by the model | 256 entries needed and built | model budget test |
-| Cells | about 120,000 placed in total | 124,194 placed at LEVELS = 4 (20,605 a slice, 20,561 geometry, 13,603 top at synthesis) | R05 to R10 |
-| Utilization | 53% slice, 52% geometry | slice 54.59% routed; geometry 50.42% placed | R14, R09 |
-| Outline | about 5:1, channels at most 12 um | 628.3 x 116.6 um, 5.4:1, channels 2 um | R10 |
-| SLVT share | at most 32% of cells | 3.3% slice, 6.4% geometry, 1.3% top (placed) | `make check-slvt-share` |
-| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.24%, 22 of 22 squares | R14 |
-| Static IR drop | 2.0% in a partition, 1.0% in the top | slice 0.21% (estimate) | R14 |
-| Bench | every run passes | 12 of 12 at every level, also on the synthesized netlists of every level and the slice's final netlist from random starts | `make test`, gatesim |
+| Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +111.1 ps, hold +0.2 ps (sign-off) | R28 |
+| Core clock, geometry | as above | setup +92.5 ps, hold +2.1 ps (sign-off) | R29 |
+| Core clock, top | as above | clock tree built, latency 683 ps at SS; routing in progress | R30 |
+| Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench |
+| Cells | about 120,000 placed in total | 26,502 a slice and 30,324 in geometry after routing, 22,199 in the top after its tree | R28 to R30 |
+| Utilization | 53% slice, 52% geometry | 55.17% and 55.19% (miss) | R28, R29, `check_layout.tcl` |
+| Outline | about 5:1, channels at most 12 um | 628.3 x 116.6 um, 5.39:1, channels 2.0 to 2.1 um | `check_layout.tcl` on the top's placement |
+| SLVT share | at most 32% of cells | 2.9% slice, 4.7% geometry, 1.3% top (placed) | `make check-slvt-share` |
+| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.20%, 22 of 22; geometry 2.14%, 32 of 32 | R28, R29 |
+| Routing, DRC, LVS | no marker beyond a stock block's | slice and geometry 0 router markers, DRC and LVS pass | R28, R29 |
+| Clock-pin slew | 60 ps at TT | slice passes; geometry 127.5 ps at 54 pins (miss) | R28, R29 |
+| Static IR drop | 2.0% in a partition, 1.0% in the top | slice within 2.0%, geometry 0.45% (estimates) | R28, R29 |
+| Power | | slice 24.2 mW, geometry 58.9 mW at TT (estimates) | R28, R29 |
+| Bench | every run passes | 12 of 12 at every level; gatesim 24 of 24 on each partition's final netlist | `make test`, R28, R29 |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | `make test` |
-| Mutants | 26 of 30, 14 of 20 control | at least 28 of 30 and 18 of 20 at every level | `make test` |
-| Four-state run | no unknown control output after reset | passes on RTL and synthesized netlists | `make check-fourstate` |
-| Routing, DRC, LVS | no marker beyond a stock block's | slice 1,513 router markers, 14 DRC markers, 4 shorts; others not routed | R14 |
-| Clock slew | 60 ps at TT | slice 91.9 ps at 9 memory clock pins | R14 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 18 of 20 (slice), 29 of 30 and 20 of 20 (geometry) | R28, R29 |
+| Four-state run | no unknown control output after reset | passes on RTL and on the synthesized netlists | `make check-fourstate` |
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
 
-Open items, in the order the next runs take them: pin access at the slice's memories and a detailed route to zero markers; the memories' clock pins on logic registers' leaf nets; geometry's floorplan (the 84 um level-table stacks leave a 22 um band for east-west wiring, and one-high pairs would leave 64 um); the top's designed clock trunk; then routing, GDS and sign-off of geometry and the top, the scan shift through every chain, the B1 changes, and the hand-off views.
+Open items, in the order the next runs take them: route the top and run its sign-off, then flat timing across the three levels at SS and FF in both modes and the scan shift through every chain of the top's final netlist; geometry's clock tree with sink clusters narrower than a level-table pair; the top's hold buffers, which come from arrivals that the trunk matches at SS but that spread at FF; the partitions' utilization, over target because of the hold buffers for the memories' 50 ps hold time; then the B1 changes and the hand-off views.
 
 ## Layout of the repository
 
@@ -43,7 +48,7 @@ Open items, in the order the next runs take them: pin access at the slice's memo
 | `tests/` | the model's tests and the generated vectors (`tests/cases`) |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD Tcl, one script a stage, and the settings of each level |
-| `scripts/` | stage stamps, the floorplan and scan target check, GDS streaming, the layout picture, and the own checks (four-state run, SLVT share, flat timing, scan shift) |
+| `scripts/` | stage stamps, the floorplan and scan target check, the layout target check, GDS streaming, the layout picture, and the own checks (four-state run, SLVT share, flat timing, scan shift) |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the specification, the interface, the design review, integration notes and the verification plan |
 | `runs/` | the run table, run records and layout pictures |
@@ -58,6 +63,6 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It took 13 minutes on 15 cores from a clean clone.
+It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It took 14 minutes on 15 cores from a clean clone with an empty HOME (commit 535c96d).
 
-To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_geometry`, `opu_top`), or `make place-all`; `make final LEVEL=...` goes on to the GDS, and `make signoff` rebuilds every level to GDS and runs `signoff` at each level and the own checks (`make own-checks`, with their bad-input self-tests in `make own-checks-selftest`). Stages restart from the one whose inputs changed, judged by content. `THREADS` (default 4) sets the thread count of each tool.
+To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_geometry`, `opu_top`), or `make place-all`; `make final LEVEL=...` goes on to the GDS, and `make signoff` rebuilds every level to GDS and runs `signoff` at each level and the own checks (`make own-checks`, with their bad-input self-tests in `make own-checks-selftest`). The own checks are the four-state run, the SLVT share, flat timing across the hierarchy, the scan shift through every chain and the layout target check (`make check-layout LEVEL=...`: partition sizes, outline, channels, utilization and spares). The constraints set no slew limit on clock paths, so no own clock slew script is needed; sign-off measures the clock-pin slew. Stages restart from the one whose inputs changed, judged by content. `THREADS` (default 4) sets the thread count of each tool, and `ROUTE_THREADS` (default 7) that of detailed route; the figures above come from runs at these counts.
