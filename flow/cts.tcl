@@ -27,7 +27,9 @@ set insertion [expr {$::env(CTS_MACRO_INSERTION) ? "" : "-no_insertion_delay"}]
 if {[info exists ::env(CTS_TRUNK_BUFFER)]} {
   source $::env(FLOW_DIR)/trunk.tcl
 } else {
-  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion \
+  # A level with macros in rows can cap the sink clusters' diameter, so that no leaf net runs round a macro
+  set diameter [expr {$::env(CTS_SINK_DIAMETER) ? [list -sink_clustering_max_diameter $::env(CTS_SINK_DIAMETER)] : ""}]
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion {*}$diameter \
     -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end]
 }
 
