@@ -160,7 +160,7 @@ $(B)/4_cts.odb: $(B)/stamps/cts
 	$(call openroad_stage,$(B)/3_3_stitch.odb,cts)
 
 $(B)/stamps/global_route: $(B)/4_cts.odb FORCE
-	$(call stamp,ROUTE_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_CONGESTION ROUTE_CLOCK_NDR CTS_HOLD_MARGIN CTS_REPAIR_ITERATIONS CTS_MAX_BUFFER_PERCENT CTS_PAD PLACE_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS,flow/global_route.tcl flow/clock.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
+	$(call stamp,ROUTE_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_CONGESTION ROUTE_REPAIR ROUTE_CLOCK_NDR CTS_HOLD_MARGIN CTS_REPAIR_ITERATIONS CTS_MAX_BUFFER_PERCENT CTS_PAD PLACE_% ROUTING_LAYERS DONT_USE SCAN_CONTROL_PORTS,flow/global_route.tcl flow/clock.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 
 $(B)/5_1_grt.odb: $(B)/stamps/global_route
 	$(call openroad_stage,$(B)/4_cts.odb,global_route)

@@ -38,14 +38,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair what the routes broke, and route the changed nets again
-repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
-repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -max_iterations $::env(CTS_REPAIR_ITERATIONS) \
-  -max_buffer_percent $::env(CTS_MAX_BUFFER_PERCENT) -verbose
-mend_hold $::env(CTS_HOLD_MARGIN) global_routing
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORT_DIR)/5_1_grt.incremental.rpt
+# Repair what the routes broke, and route the changed nets again. A level routed with overflow left skips
+# this, since its detoured routes are no measure of the final wires.
+if {$::env(ROUTE_REPAIR)} {
+  repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
+  repair_timing -setup -hold -hold_margin $::env(CTS_HOLD_MARGIN) -skip_vt_swap -max_iterations $::env(CTS_REPAIR_ITERATIONS) \
+    -max_buffer_percent $::env(CTS_MAX_BUFFER_PERCENT) -verbose
+  mend_hold $::env(CTS_HOLD_MARGIN) global_routing
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$congestion -congestion_report_file $::env(REPORT_DIR)/5_1_grt.incremental.rpt
+}
 check_placement -verbose
 
 # Diodes where a net breaks the antenna rules

@@ -54,3 +54,28 @@ the clock trees' non-default rule off net by net (``GRT-0273``) and was stopped 
 second try routes the top's clocks at plain spacing (``ROUTE_CLOCK_NDR = 0``), allows 20 extra iterations
 and goes on with any overflow left (``ROUTE_ALLOW_CONGESTION = 1``), so that the top reaches a routed
 database and its markers are measured.
+
+The second global route finished in 8 minutes with overflow left on every layer:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              227138         88562           38.99%             8 /  1 / 1041
+   M3              296389        109055           36.79%             2 / 11 / 2527
+   M4              242948        108376           44.61%             9 /  1 / 1804
+   M5              230920         48847           21.15%             1 / 10 / 8184
+   M6              620797        127006           20.46%            10 /  1 / 8216
+   M7             1197294        182199           15.22%             1 / 14 / 7613
+   Total          2815486        664045           23.59%            31 / 38 / 29385
+   worst slack max -2056.2
+   worst slack min -351.0
+
+Of the 9,139 congested gcells in the report, 8,434 lie over the partitions, 642 in the south strip and 63
+in the north strip. Over a partition the top has only M6 for east-west wires (M1 to M5 belong to the
+partition), and the M6 straps and the router's 25% reserve leave 3 tracks a gcell. The strips are 5.1 um
+tall, so the east-west wiring of the input stage and the broadcast pipelines along the south strip, and of
+the four 64-bit output lanes along the north strip toward the centre, spills over the partitions' edges,
+where it crowds M6 next to the strips. Usage is only 23.6% overall: the router left the overflow near the
+strips instead of spreading it across the partitions' 106 um of M6. The specification's strips of 5.4 um
+do not hold the top's east-west wiring, and the next floorplan either widens the strips or reserves M6
+tracks over the partitions for the top, with the global route allowed more iterations.
