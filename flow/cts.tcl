@@ -27,9 +27,7 @@ set insertion [expr {$::env(CTS_MACRO_INSERTION) ? "" : "-no_insertion_delay"}]
 if {[info exists ::env(CTS_TRUNK_BUFFER)]} {
   source $::env(FLOW_DIR)/trunk.tcl
 } else {
-  # A level with macros in rows can cap the sink clusters' diameter, so that no leaf net runs round a macro
-  set diameter [expr {$::env(CTS_SINK_DIAMETER) ? [list -sink_clustering_max_diameter $::env(CTS_SINK_DIAMETER)] : ""}]
-  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion {*}$diameter \
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$insertion \
     -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end]
 }
 

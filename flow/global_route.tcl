@@ -56,8 +56,11 @@ repair_antennas -iterations 3 -ratio_margin 10
 check_antennas -report_file $::env(REPORT_DIR)/5_1_grt.antennas.rpt
 global_connect
 
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+# Report timing on the repaired routes; after antenna repair, a route with overflow left has no estimate
+if {$::env(ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
 write_stage

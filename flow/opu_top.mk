@@ -73,7 +73,6 @@ STITCH_CHAINS = {clk scan_in[6] scan_out[6]} {csr_clk scan_in[7] scan_out[7]}
 # clock tree and timing repair
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MACRO_CLOCK_PIN = clk
-CTS_SINK_DIAMETER = 0
 CTS_HOLD_MARGIN = 10
 CTS_REPAIR_ITERATIONS = 1500
 CTS_MAX_BUFFER_PERCENT = 45

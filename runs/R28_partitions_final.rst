@@ -52,8 +52,13 @@ routing, DRC, LVS, slack in both modes, IR drop, gatesim and mutants. It failed 
 The slow leaf net, ``clknet_3_2_0_u_segmenter.run_clk``, has 11 sinks between x = 42.6 and 73.5 um at
 y = 88 to 96 um, on both sides of the pair of level-1 tables (x = 52.8 to 70.6 um). The macros block M2
 to M4, so the net goes round the pair. The tree builder clusters sinks up to its default diameter, wider
-than a pair. The next geometry run limits the clustering diameter below the pair's 17.9 um, or splits such
-nets by ECO. The record check waits for a run that passes.
+than a pair. A second build of geometry from the clock tree stage with the sink clusters capped at 15 um
+(run R31, in a separate build folder) routed clean as well (setup +87.7 ps, hold +1.0 ps, zero markers)
+but failed the same 54 pins at 126.1 ps. The slow net is not a leaf cluster: it is a third-level branch of
+the tree below the segmenter's clock gate (``u_segmenter.run_clk``), which feeds 11 registers directly, so
+the cap does not reach it. The cap was taken out again. The next geometry run splits such nets after
+routing by ECO, or keeps the segmenter's registers to one side of the pair. The record check waits for a
+run that passes.
 
 On the slice, the first sign-off run passed every check that measures the layout: routing, DRC, LVS,
 slack, clocks, IR drop, power, gatesim (24 of 24) and mutants. It failed only where ``signoff/pending``

@@ -29,3 +29,4 @@ R27,opu_top,clock tree (trunk trial),integrated,,,,,,,,,R27_top_trunk.rst
 R28,opu_slice,sign-off (PASS),integrated,111.1,0.0,0.2,0,0,26502,3722.3,55.17,R28_partitions_final.rst
 R29,opu_geometry,sign-off (FAIL: clocks),integrated,92.5,0.0,2.1,0,0,30324,4541.5,55.19,R28_partitions_final.rst
 R30,opu_top,clock tree (trunk by strip),integrated,-661.2,,-41.9,,,22199,,,R30_top_trunk_and_route.rst
+R31,opu_geometry,sign-off (OPEN: clocks),integrated,87.7,0.0,1.0,0,0,30164,4506.7,54.97,R28_partitions_final.rst
