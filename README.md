@@ -8,7 +8,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-The block is **not signed off**. `opu_slice` is signed off (`SIGNOFF PASS opu_slice: 27 passed`, run R28, recorded in `runs/signoff.csv`). `opu_geometry` is routed clean and passes 26 sign-off checks, but fails the clock-pin slew at 54 of 6,113 pins (run R29). `opu_top` has its designed clock trunk (run R30) and is being routed. Every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. `opu_slice` is signed off (`SIGNOFF PASS opu_slice: 27 passed`, run R28, recorded in `runs/signoff.csv`). `opu_geometry` is routed clean and passes 26 sign-off checks, but fails the clock-pin slew at 54 of 6,113 pins (run R29). `opu_top` has its designed clock trunk (run R30), but its global route leaves 29,385 of overflow, nearly all over the partitions next to the 5.4 um strips, and its detailed route was still running at this commit. Every open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 787644d: `rtl/` and `tb/` have not changed since. The runs of the first full pass called for no RTL change, and a later one needs a reason from a report, a review or a failing test.
 
@@ -18,7 +18,7 @@ The partitions' figures come from the flow of commit 535c96d (runs R28 and R29).
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +111.1 ps, hold +0.2 ps (sign-off) | R28 |
 | Core clock, geometry | as above | setup +92.5 ps, hold +2.1 ps (sign-off) | R29 |
-| Core clock, top | as above | clock tree built, latency 683 ps at SS; routing in progress | R30 |
+| Core clock, top | as above | clock tree built, latency 683 ps at SS, hold -41.9 ps at FF after the tree; global route overflow 29,385 | R30 |
 | Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench |
 | Cells | about 120,000 placed in total | 26,502 a slice and 30,324 in geometry after routing, 22,199 in the top after its tree | R28 to R30 |
 | Utilization | 53% slice, 52% geometry | 55.17% and 55.19% (miss) | R28, R29, `check_layout.tcl` |
@@ -36,7 +36,7 @@ The partitions' figures come from the flow of commit 535c96d (runs R28 and R29).
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
 
-Open items, in the order the next runs take them: route the top and run its sign-off, then flat timing across the three levels at SS and FF in both modes and the scan shift through every chain of the top's final netlist; geometry's clock tree with sink clusters narrower than a level-table pair; the top's hold buffers, which come from arrivals that the trunk matches at SS but that spread at FF; the partitions' utilization, over target because of the hold buffers for the memories' 50 ps hold time; then the B1 changes and the hand-off views.
+Open items, in the order the next runs take them: the top's floorplan, whose strips do not hold its east-west wiring (wider strips, or M6 tracks kept for the top over the partitions), then its detailed route and sign-off, then flat timing across the three levels at SS and FF in both modes and the scan shift through every chain of the top's final netlist; geometry's 54 slow clock pins, on a branch of the segmenter's gated tree that runs round a level-table pair, by an ECO that splits the net; the top's hold buffers, which come from arrivals that the trunk matches at SS but that spread at FF; the partitions' utilization, over target because of the hold buffers for the memories' 50 ps hold time; then the B1 changes and the hand-off views.
 
 ## Layout of the repository
 
