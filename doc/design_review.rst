@@ -156,5 +156,5 @@ The first pass through routing (runs R11 to R18) changed the geometry floorplan,
    * - U3
      - The stock tree builder at the top balanced the partitions' clock pins with the top's registers and gave 3.05 ns of latency, and 673 ps when the partitions' insertion delay was left out (run R18).
      - high
-     - The top's clock runs on a designed trunk: repeaters every 70 um from the west edge along the south strip to a split below the centre of the partition row, one branch of repeaters from the split to each partition's clock pin, and a tap at the split for the top's registers, below which the tree builder makes their tree. Buffers at the split pad each branch until the partition's pin arrival plus its own insertion delay, and the mean arrival at the top's registers, all match the latest branch.
+     - The top's clock runs on a designed trunk: repeaters every 70 um from the west edge along the south strip to a split below the centre of the partition row, and from the split one branch to each partition's clock pin, every branch as long as the longest and with as many repeaters. The top's registers hang on taps by partition and strip, fed like the branch's last repeater, and the tree builder makes the trees below them. BUFx12f pads match each strip's mean register arrival to the partition's pin arrival plus its own insertion delay, and then every branch to the latest. The arrivals match within 33 ps at SS but spread further at FF, which costs hold buffers (run R30).
      - The flat timing script, which reports the latency of every partition's and the top's registers, and sign-off's port skew at the top.

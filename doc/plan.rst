@@ -330,7 +330,7 @@ Input and output figures are the minimum and maximum delays in ps, counted from 
 Clock tree
 ----------
 
-The core clock enters at the south end of the west edge. A root buffer in the west strip drives a spine of BUFx12f repeaters, one every 70 um or less, east along the south strip to a split at x = 321.2 um. That point lies below the centre of geometry, which is also the centre of the partition row, and not below the die centre at 314.2 um, because the west strip lies on one side only. From the split one branch runs to each partition's clock pin in the middle of its south edge, with its own driver at the split and repeaters at the same spacing, so the branches of slices 1 and 2 are mirror images, as are those of slices 0 and 3. Each partition builds its own tree from that pin.
+The core clock enters at the south end of the west edge. A root buffer in the west strip drives a spine of BUFx12f repeaters, one every 70 um or less, east along the south strip to a split at x = 321.2 um. That point lies below the centre of geometry, which is also the centre of the partition row, and not below the die centre at 314.2 um, because the west strip lies on one side only. From the split one branch runs to each partition's clock pin in the middle of its south edge, with its own driver at the split. Every branch is as long as the longest, 252.7 um, and has as many repeaters: a branch to a nearer pin runs past it and turns back, so that the branches match at every corner and not only at the one where pads would be tuned. Each partition builds its own tree from that pin.
 
 =================  ======================  ====================  ===================
 Branch             Partition pin x (um)    From the split (um)   From ``clk`` (um)
@@ -341,7 +341,7 @@ Slices 1 and 2     183.3 and 459.0         137.9                 459
 Slices 0 and 3     68.5 and 573.9          252.7                 574
 =================  ======================  ====================  ===================
 
-The top's registers hang on taps, one beside each partition pin, fed from the input of that branch's last repeater. Each register goes to the tap of the partition whose column it lies in or nearest, and the tree builder makes the tree below each tap and below each of the top's clock gates. The trunk script then pads with BUFx2 delay buffers. A pad at a top tap, or before a branch's last repeater, matches the mean arrival at the top's registers to the partition's pin arrival plus the partition's own insertion delay (its mean register latency at SS, written with its views). Pads at the split then bring every branch to the latest one. The pad delay is measured once, and the script pads in up to three rounds until the arrivals lie within twice the tolerance (``CTS_TRUNK_TOLERANCE``). The partitions' insertion delays include the macros' clock pins, whose views are typical only, so the tuned tap delays are estimates until sign-off timing confirms them. The flat timing script reports the latency at the registers of every partition and of the top.
+The top's registers hang on taps by partition and strip: one in the south strip beside each partition pin, one in the north strip above it, and one in the west strip for slice 0, each fed from the input of that branch's last repeater. Each register goes to the tap of the partition whose column it lies in or nearest, in its own strip, and the tree builder makes the tree below each tap and below each of the top's clock gates. The trunk script then pads with BUFx12f buffers, the trunk's own cell. A pad at a tap, or before a branch's last repeater, matches the mean arrival at each strip's registers to the partition's pin arrival plus the partition's own insertion delay (its mean register latency at SS, written with its views). Pads at the split then bring every branch to the latest one. The pad delay is measured once, and the script pads in up to three rounds until the arrivals lie within twice the tolerance (``CTS_TRUNK_TOLERANCE``). The partitions' insertion delays include the macros' clock pins, whose views are typical only, so the tuned tap delays are estimates until sign-off timing confirms them. The flat timing script reports the latency at the registers of every partition and of the top.
 
 ``csr_clk`` enters on the west edge beside the register port pins and stays in the west strip. It clocks only the ``csr_clk`` side of the register port, which is asynchronous to the core clock, so its tree is balanced only within itself.
 
