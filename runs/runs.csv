@@ -30,3 +30,4 @@ R28,opu_slice,sign-off (PASS),integrated,111.1,0.0,0.2,0,0,26502,3722.3,55.17,R2
 R29,opu_geometry,sign-off (FAIL: clocks),integrated,92.5,0.0,2.1,0,0,30324,4541.5,55.19,R28_partitions_final.rst
 R30,opu_top,clock tree (trunk by strip),integrated,-661.2,,-41.9,,,22199,,,R30_top_trunk_and_route.rst
 R31,opu_geometry,sign-off (OPEN: clocks),integrated,87.7,0.0,1.0,0,0,30164,4506.7,54.97,R28_partitions_final.rst
+R32,opu_top,sign-off (FAIL),integrated,-1343.2,-20248.8,-258.2,29385,25194,23584,3961.0,,R32_top_final.rst

@@ -97,8 +97,25 @@ reason = "asynchronous reset pins, released through opu_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["csr_req", "csr_write", "csr_addr", "csr_wdata"]
-reason = "register port pins are sampled in the csr_clk domain and cross as a request level through opu_sync2"
+from = ["request_level_reg", "acknowledge_level_reg"]
+reason = "the register port's request level (csr_clk to clk) and acknowledge level (clk to csr_clk), each through opu_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_write_reg", "access_wdata[*]_reg", "access_addr[*]_reg"]
+reason = "access held in the csr_clk domain from request start until the acknowledge returns; the core side writes only on the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data[*]_reg"]
+to = ["csr_rdata[*]_reg"]
+reason = "read data held in the core domain until the synchronized acknowledge level lets the csr_clk side take it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_geometry.scan_in", "u_slice*.scan_in"]
+reason = "scan chain inputs passed to the partitions' chains; they shift only in shift mode, where the scan clock times them"
 
 [[allow]]
 what = "unread_input"

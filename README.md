@@ -8,35 +8,36 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-The block is **not signed off**. `opu_slice` is signed off (`SIGNOFF PASS opu_slice: 27 passed`, run R28, recorded in `runs/signoff.csv`). `opu_geometry` is routed clean and passes 26 sign-off checks, but fails the clock-pin slew at 54 of 6,113 pins (run R29). `opu_top` has its designed clock trunk (run R30), but its global route leaves 29,385 of overflow, nearly all over the partitions next to the 5.4 um strips, and its detailed route was still running at this commit. Every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. `opu_slice` is signed off (`SIGNOFF PASS opu_slice: 27 passed`, run R28, recorded in `runs/signoff.csv`). `opu_geometry` is routed clean and passes 26 sign-off checks, but fails the clock-pin slew at 54 of 6,113 pins (run R29). `opu_top` has its designed clock trunk (run R30) and reached a routed database and GDS (run R32), but its global route left 29,385 of overflow, nearly all over the partitions next to the 5.4 um strips, and detailed route ended with 25,194 markers. Its sign-off run passes 20 checks, among them bench, gatesim, coverage, mutants, equivalence and power, and fails routing, DRC, LVS, IR drop, slack, electrical and clocks, all from that congestion and from one 600 um scan hop. The crossings check failed on that run for want of entries for the register port; with them it passes on its own (`--only crossings`). Every open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 787644d: `rtl/` and `tb/` have not changed since. The runs of the first full pass called for no RTL change, and a later one needs a reason from a report, a review or a failing test.
 
-The partitions' figures come from the flow of commit 535c96d (runs R28 and R29). The function figures come from `make test` on that commit and from the sign-off runs.
+The partitions' figures come from the flow of commit 535c96d (runs R28 and R29), the top's from the flow of commit a42d93f (runs R30 and R32). The function figures come from `make test` on those commits and from the sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +111.1 ps, hold +0.2 ps (sign-off) | R28 |
 | Core clock, geometry | as above | setup +92.5 ps, hold +2.1 ps (sign-off) | R29 |
-| Core clock, top | as above | clock tree built, latency 683 ps at SS, hold -41.9 ps at FF after the tree; global route overflow 29,385 | R30 |
+| Core clock, top | as above | setup -1.343 ns (a scan hop), hold -0.254 ns (sign-off, routed with 25,194 markers) | R32 |
+| Flat timing | as above, across all levels | func setup -1,343 ps, hold -258 ps; shift setup +876 ps, hold -258 ps; partition latencies 554 to 769 ps | R32 |
 | Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench |
 | Cells | about 120,000 placed in total | 26,502 a slice and 30,324 in geometry after routing, 22,199 in the top after its tree | R28 to R30 |
 | Utilization | 53% slice, 52% geometry | 55.17% and 55.19% (miss) | R28, R29, `check_layout.tcl` |
-| Outline | about 5:1, channels at most 12 um | 628.3 x 116.6 um, 5.39:1, channels 2.0 to 2.1 um | `check_layout.tcl` on the top's placement |
+| Outline | about 5:1, channels at most 12 um | 628.3 x 116.6 um, 5.39:1, channels 2.00 to 2.05 um without rows | R32, `check_layout.tcl` |
 | SLVT share | at most 32% of cells | 2.9% slice, 4.7% geometry, 1.3% top (placed) | `make check-slvt-share` |
-| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.20%, 22 of 22; geometry 2.14%, 32 of 32 | R28, R29 |
-| Routing, DRC, LVS | no marker beyond a stock block's | slice and geometry 0 router markers, DRC and LVS pass | R28, R29 |
-| Clock-pin slew | 60 ps at TT | slice passes; geometry 127.5 ps at 54 pins (miss) | R28, R29 |
-| Static IR drop | 2.0% in a partition, 1.0% in the top | slice within 2.0%, geometry 0.45% (estimates) | R28, R29 |
+| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.20%, 22 of 22; geometry 2.14%, 32 of 32; top 1.76%, 55 of 57 (miss) | R28, R29, R32 |
+| Routing, DRC, LVS | no marker beyond a stock block's | slice and geometry 0 router markers, DRC and LVS pass; top 25,194 markers and 26 shorts (miss) | R28, R29, R32 |
+| Clock-pin slew | 60 ps at TT | slice passes; geometry 127.5 ps at 54 pins, top 273 ps at 32 pins (misses) | R28, R29, R32 |
+| Static IR drop | 2.0% in a partition, 1.0% in the top | slice within 2.0%, geometry 0.45%; top 28.7% on VDD beside shorts (miss) | R28, R29, R32 |
 | Power | | slice 24.2 mW, geometry 58.9 mW at TT (estimates) | R28, R29 |
-| Bench | every run passes | 12 of 12 at every level; gatesim 24 of 24 on each partition's final netlist | `make test`, R28, R29 |
+| Bench | every run passes | 12 of 12 at every level; gatesim 24 of 24 on every level's final netlist | `make test`, R28, R29, R32 |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | `make test` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 18 of 20 (slice), 29 of 30 and 20 of 20 (geometry) | R28, R29 |
 | Four-state run | no unknown control output after reset | passes on RTL and on the synthesized netlists | `make check-fourstate` |
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
 
-Open items, in the order the next runs take them: the top's floorplan, whose strips do not hold its east-west wiring (wider strips, or M6 tracks kept for the top over the partitions), then its detailed route and sign-off, then flat timing across the three levels at SS and FF in both modes and the scan shift through every chain of the top's final netlist; geometry's 54 slow clock pins, on a branch of the segmenter's gated tree that runs round a level-table pair, by an ECO that splits the net; the top's hold buffers, which come from arrivals that the trunk matches at SS but that spread at FF; the partitions' utilization, over target because of the hold buffers for the memories' 50 ps hold time; then the B1 changes and the hand-off views.
+Open items, in the order the next runs take them: the top's floorplan, whose strips do not hold its east-west wiring (wider strips, or M6 tracks kept for the top over the partitions), then its route and sign-off again; scan chains at the top stitched along the strips, without the 600 um hop; geometry's 54 slow clock pins, on a branch of the segmenter's gated tree that runs round a level-table pair, by an ECO that splits the net; the top's hold buffers, which come from arrivals that the trunk matches at SS but that spread at FF; the partitions' utilization, over target because of the hold buffers for the memories' 50 ps hold time; then the B1 changes and the hand-off views.
 
 ## Layout of the repository
 
