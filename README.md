@@ -10,6 +10,8 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 The block is **not signed off**. `opu_slice` is signed off (`SIGNOFF PASS opu_slice: 27 passed`, run R28, recorded in `runs/signoff.csv`). `opu_geometry` is routed clean and passes 26 sign-off checks, but fails the clock-pin slew at 54 of 6,113 pins (run R29). `opu_top` has its designed clock trunk (run R30) and reached a routed database and GDS (run R32), but its global route left 29,385 of overflow, nearly all over the partitions next to the 5.4 um strips, and detailed route ended with 25,194 markers. Its sign-off run passes 20 checks, among them bench, gatesim, coverage, mutants, equivalence and power, and fails routing, DRC, LVS, IR drop, slack, electrical and clocks, all from that congestion and from one 600 um scan hop. The crossings check failed on that run for want of entries for the register port; with them it passes on its own (`--only crossings`). Every open item stands in `signoff/pending` with its figure.
 
+`make signoff`, which rebuilds every level from a clean checkout, was not run end to end on this pass: the levels were built stage by stage as the fixes came, as the run records describe, and each level's sign-off and the own checks were run on the results.
+
 The RTL is frozen at commit 787644d: `rtl/` and `tb/` have not changed since. The runs of the first full pass called for no RTL change, and a later one needs a reason from a report, a review or a failing test.
 
 The partitions' figures come from the flow of commit 535c96d (runs R28 and R29), the top's from the flow of commit a42d93f (runs R30 and R32). The function figures come from `make test` on those commits and from the sign-off runs.
@@ -24,7 +26,7 @@ The partitions' figures come from the flow of commit 535c96d (runs R28 and R29),
 | Cells | about 120,000 placed in total | 26,502 a slice and 30,324 in geometry after routing, 22,199 in the top after its tree | R28 to R30 |
 | Utilization | 53% slice, 52% geometry | 55.17% and 55.19% (miss) | R28, R29, `check_layout.tcl` |
 | Outline | about 5:1, channels at most 12 um | 628.3 x 116.6 um, 5.39:1, channels 2.00 to 2.05 um without rows | R32, `check_layout.tcl` |
-| SLVT share | at most 32% of cells | 2.9% slice, 4.7% geometry, 1.3% top (placed) | `make check-slvt-share` |
+| SLVT share | at most 32% of cells | 2.9% slice, 4.7% geometry, 0.9% top (final databases) | `make check-slvt-share` |
 | Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.20%, 22 of 22; geometry 2.14%, 32 of 32; top 1.76%, 55 of 57 (miss) | R28, R29, R32 |
 | Routing, DRC, LVS | no marker beyond a stock block's | slice and geometry 0 router markers, DRC and LVS pass; top 25,194 markers and 26 shorts (miss) | R28, R29, R32 |
 | Clock-pin slew | 60 ps at TT | slice passes; geometry 127.5 ps at 54 pins, top 273 ps at 32 pins (misses) | R28, R29, R32 |
@@ -33,7 +35,7 @@ The partitions' figures come from the flow of commit 535c96d (runs R28 and R29),
 | Bench | every run passes | 12 of 12 at every level; gatesim 24 of 24 on every level's final netlist | `make test`, R28, R29, R32 |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | `make test` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 18 of 20 (slice), 29 of 30 and 20 of 20 (geometry) | R28, R29 |
-| Four-state run | no unknown control output after reset | passes on RTL and on the synthesized netlists | `make check-fourstate` |
+| Four-state run | no unknown control output after reset | passes on the RTL, the synthesized netlists and the final netlists | `make check-fourstate` |
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
 
