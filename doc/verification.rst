@@ -90,7 +90,7 @@ Check                       What it does                                        
 
 The constraints set no slew limit on clock paths (``set_max_transition -clock_path``), so no own clock slew script is needed. Sign-off's clock check measures the clock-pin slew against 60 ps at TT.
 
-Results on the final databases of runs R28, R29 and R32: the four-state run passes on the RTL, the synthesized netlists and the final netlists, and the SLVT share is 2.9% in the slice, 4.7% in geometry and 0.9% in the top. The layout check passes sizes, spare share, chains and squares at both partitions but fails utilization (55.17% against 53%, 55.19% against 52%), and at the top it passes the outline and the channels but fails the spare share (1.76%) and two squares. Flat timing fails (func setup -1,343 ps at SS, hold -258 ps at FF in both modes) on the top's congested route. The self-tests of the layout check were run by hand on both partitions' final databases, and each planted fault was reported.
+Results on the final databases of runs R28, R29 and R32: the four-state run passes on the RTL, the synthesized netlists and the final netlists, and the SLVT share is 2.9% in the slice, 4.7% in geometry and 0.9% in the top. The layout check passes sizes, spare share, chains and squares at both partitions but fails utilization (55.17% against 53%, 55.19% against 52%), and at the top it passes the outline and the channels but fails the spare share (1.76%) and two squares. Flat timing fails (func setup -1,343 ps at SS, hold -258 ps at FF in both modes) on the top's congested route. The scan shift passes all eight chains of the top's final netlist with the partitions' final netlists linked (3,882 flops in each slice's chain, 3,056 and 3,057 in geometry's, 5,476 and 114 in the top's); it is a zero-delay simulation of the shift, and shift timing is sign-off's shift mode. The self-tests of the layout check were run by hand on both partitions' final databases, and each planted fault was reported.
 
 Not covered
 -----------

@@ -63,6 +63,19 @@ Flat timing across the three levels (``make check-flat-timing``) on these final 
    clk      u_slice3      155 registers  min   761.8  mean   768.7  max   781.8 ps
    clk      u_geometry   2004 registers  min   555.6  mean   566.3  max   600.6 ps
 
+The scan shift (``make check-scan-shift``) linked the top's final netlist with the partitions' (150,917
+cells) and shifted 5,540 cycles in Icarus in about 35 minutes. Its first try stopped at the end of slice 2's
+chain, because the top's hold repair had strung more than the script's limit of 8 buffers on the scan
+output net; the limit is now 64, and the script's self-test still fails its broken and held chains:
+
+::
+
+   pass chain scan_in[0]: 1658 bits out of scan_out[0] after 3882 shifts, true as traced
+   pass chain scan_in[5]: 2483 bits out of scan_out[5] after 3057 shifts, inverted as traced
+   pass chain scan_in[6]: 64 bits out of scan_out[6] after 5476 shifts, true as traced
+   pass chain scan_in[7]: 5426 bits out of scan_out[7] after 114 shifts, true as traced
+   scan_shift: 8 chains, 0 failed
+
 The partitions' latencies, matched within 33 ps at SS on placement estimates in R30, spread over 214 ps
 once the trunk's wires were routed round the congestion. The layout check passes the outline (5.39:1), the
 partition sizes and the five channels (2.00 to 2.05 um, no rows), but fails the spare share (1.76%, since

@@ -35,6 +35,7 @@ The partitions' figures come from the flow of commit 535c96d (runs R28 and R29),
 | Bench | every run passes | 12 of 12 at every level; gatesim 24 of 24 on every level's final netlist | `make test`, R28, R29, R32 |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | `make test` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 18 of 20 (slice), 29 of 30 and 20 of 20 (geometry) | R28, R29 |
+| Scan shift | every chain shifts | 8 of 8 chains of the top's final netlist, with the partitions' final netlists, shift and return their patterns | `make check-scan-shift`, R32 |
 | Four-state run | no unknown control output after reset | passes on the RTL, the synthesized netlists and the final netlists | `make check-fourstate` |
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
