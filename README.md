@@ -2,7 +2,7 @@
 
 Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and perception SoC. It takes tiles of up to 512 occupied voxels on a 288-bit AXI4-Stream, sorts them by Morton code, and returns for every tile the pooled parents of four octree levels on a 256-bit feature stream and their occupancy tables on a 34-bit stream. It is built in ASAP7 at 1.0 GHz in three levels: `opu_slice` (hardened once, placed four times), `opu_geometry` (hardened) and `opu_top`, with 28 SRAM macros.
 
-![opu_top after placement: four slices and geometry between the south, north and west strips](runs/opu_top_place.png)
+![opu_top routed: four slices and geometry between the south, north and west strips](runs/opu_top_route.png)
 
 ![opu_geometry routed, with the level tables hanging from the north edge](runs/opu_geometry_route.png)
 
@@ -31,7 +31,7 @@ The partitions' figures come from the flow of commit 535c96d (runs R28 and R29),
 | Routing, DRC, LVS | no marker beyond a stock block's | slice and geometry 0 router markers, DRC and LVS pass; top 25,194 markers and 26 shorts (miss) | R28, R29, R32 |
 | Clock-pin slew | 60 ps at TT | slice passes; geometry 127.5 ps at 54 pins, top 273 ps at 32 pins (misses) | R28, R29, R32 |
 | Static IR drop | 2.0% in a partition, 1.0% in the top | slice within 2.0%, geometry 0.45%; top 28.7% on VDD beside shorts (miss) | R28, R29, R32 |
-| Power | | slice 24.2 mW, geometry 58.9 mW at TT (estimates) | R28, R29 |
+| Power | | slice 24.2 mW, geometry 58.9 mW, whole block 164.9 mW at TT (estimates) | R28, R29, R32 |
 | Bench | every run passes | 12 of 12 at every level; gatesim 24 of 24 on every level's final netlist | `make test`, R28, R29, R32 |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | `make test` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 18 of 20 (slice), 29 of 30 and 20 of 20 (geometry) | R28, R29 |
