@@ -142,5 +142,9 @@ REPORT_IMAGE_WIDTH = 1200
 # 6 endpoints (run R38), and B1's full signal route left lane 0's 1.1 ps short at 4. The list swaps both
 # AO21s and every gate and buffer on their paths under 45 ps to SLVT and their RVT hold buffers to LVT (127
 # cells): in the flow's extracted timing of A0, setup through the two AO21s goes from +5.9 to +59.6 ps and
-# hold at FF from +31.2 to +25.9 ps
+# hold at FF from +31.2 to +25.9 ps. Flat timing, whose port budgets count from the mean arrival of every
+# register of the flat netlist (23 ps later at SS than the top's own), then missed by 6.8 ps on voxel inputs
+# into lane 1, whose paths are mostly RVT hold buffers with 93 ps of hold slack at FF. The list goes on with
+# the paths from the voxel inputs under 45 ps in the same way (23 cells, 150 in all): in the flow's timing,
+# their worst setup goes from +24.9 to above +47.8 ps, and their worst hold at FF stays +15.3 ps
 FINAL_VT_SWAPS = flow/opu_top.swaps
