@@ -58,12 +58,13 @@ $(B1_DIR)/5_1_eco.odb: $(B1_DIR)/stamps/eco
 	$(call b1_stage,$(B1_START)/6_final.odb,eco)
 
 # The changed nets routed among A0's guides, as B1's routed and filled database. Detailed route gets the
-# threads of the flow's own routing stage.
+# threads of the flow's own routing stage unless the level names its own (B1_ROUTE_THREADS).
 $(B1_DIR)/stamps/eco_route: $(B1_DIR)/5_1_eco.odb FORCE
 	$(call stamp,ECO_ROUTE_% ROUTE_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ROUTE_END_ITERATION ROUTING_LAYERS ROUTING_CLOCK_LAYERS FINAL_FILL_CELLS, \
 	  flow/eco_route.tcl flow/common.tcl $< $(SDC_FILES) $(B1_MACRO_LEFS) $(B1_MACRO_LIBS_SLOW) $(B1_MACRO_LIBS_FAST))
 
-$(B1_DIR)/5_3_fill.odb: private THREADS = $(ROUTE_THREADS)
+B1_ROUTE_THREADS ?= $(ROUTE_THREADS)
+$(B1_DIR)/5_3_fill.odb: private THREADS = $(B1_ROUTE_THREADS)
 $(B1_DIR)/5_3_fill.odb: $(B1_DIR)/stamps/eco_route
 	$(call b1_stage,$(B1_DIR)/5_1_eco.odb,eco_route)
 

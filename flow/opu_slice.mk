@@ -3,6 +3,8 @@
 DESIGN_JSON = designs/opu_slice.json
 LEVEL_MACROS = fakeram_256x64
 ROUTING_LAYERS = M2 M5
+# Threads of B1's route stage, at which its result was signed off (run R38); A0 keeps the defaults
+B1_ROUTE_THREADS = 6
 
 # synthesis
 SYNTH_PLANNED_CELLS = 46000

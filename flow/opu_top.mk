@@ -6,6 +6,10 @@ LEVEL_PARTITIONS = opu_slice opu_geometry
 ROUTING_LAYERS = M2 M7
 # Clock wires keep to the upper layers, where the strips' cells leave them room
 ROUTING_CLOCK_LAYERS = M4 M7
+# Threads of every stage and of detailed route: a placer's or router's result depends on its thread count,
+# and the final stage's swap list names cells that the repairs at this count made (run R38)
+THREADS = 8
+ROUTE_THREADS = 8
 
 # synthesis
 SYNTH_PLANNED_CELLS = 18000

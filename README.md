@@ -76,4 +76,4 @@ To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_ge
 
 B1's sources are the frozen sources with the patches in `eco/` applied to a copy in `build/b1/tree` (`make b1-tree`); `make b1-test` runs the model's tests and the B1 bench there. `make handoff` writes the views of both revisions to `build/handoff/A0` and `build/handoff/B1`, as the integration notes describe.
 
-Stages restart from the one whose inputs changed, judged by content. `THREADS` (default 4) sets the thread count of each tool, and `ROUTE_THREADS` (default 7) that of detailed route; the figures above come from runs at these counts, except the top's stages in runs R37 and R38, which ran at 8, and B1's slice route in run R38, at 6.
+Stages restart from the one whose inputs changed, judged by content. `THREADS` (default 4) sets the thread count of each tool, and `ROUTE_THREADS` (default 7) that of detailed route. A placer's or router's result depends on its thread count, so a level pins the counts that its signed-off run used: the top runs every stage at 8 (`flow/opu_top.mk`), and B1's slice route runs at 6 (`B1_ROUTE_THREADS` in `flow/opu_slice.mk`). Give no `THREADS` on make's command line for a build, since it would override them.
