@@ -326,5 +326,10 @@ The clean build R35 and the repair run R36 were read from their run records, the
    * - D13
      - With hold repaired to +15 ps after the route (D11), the top misses setup by 2.9 ps at SS at 6 endpoints (sign-off; -25.8 ps in flat timing): ``m_feat_tready`` through lane 1's ready logic into its output data registers ``m_feat_tdata[66]`` to ``[82]``. Each path carries two hold buffers (about 116 ps at SS) that hold repair put on those registers' inputs, and an AO21x1 that drives 12 loads at 176 ps of slew. The flow's final report read +5.9 ps against sign-off's -2.9 ps, so the routed repair's 5 ps setup margin did not start a setup repair (run R38).
      - medium
-     - A stage after fill swaps cells to faster flavours of the same size and pins, so that no wire moves (``flow/swap.tcl``, ``FINAL_VT_SWAPS``): the AO21 and the gates and buffers on those paths under 45 ps to SLVT and their RVT hold buffers to LVT, and the same on lane 0's paths, which B1's full signal route left 1.1 ps short: 127 cells listed by ``scripts/vt_swap_list.tcl``. In the flow's extracted timing of A0, setup through the two AO21s goes from +5.9 to +59.6 ps and hold at FF from +31.2 to +25.9 ps (run R38). Flat timing then misses by 6.8 ps at SS on two voxel inputs into lane 1 (``s_vox_tdata[111]`` and ``[89]``), since its port budgets count from the mean arrival of every register of the flat netlist, partitions' included, 23 ps later at SS than sign-off's (740.7 against 717.8 ps); open. For the next full build: a setup margin for the routed repair that covers the flow's 9 ps of optimism against sign-off and flat timing's later mean.
+     - A stage after fill swaps cells to faster flavours of the same size and pins, so that no wire moves (``flow/swap.tcl``, ``FINAL_VT_SWAPS``): the AO21 and the gates and buffers on those paths under 45 ps to SLVT and their RVT hold buffers to LVT, and the same on lane 0's paths, which B1's full signal route left 1.1 ps short: 127 cells listed by ``scripts/vt_swap_list.tcl``. In the flow's extracted timing of A0, setup through the two AO21s goes from +5.9 to +59.6 ps and hold at FF from +31.2 to +25.9 ps (run R38). Flat timing then misses by 6.8 ps at SS on two voxel inputs into lane 1 (``s_vox_tdata[111]`` and ``[89]``), since its port budgets count from the mean arrival of every register of the flat netlist, partitions' included, 23 ps later at SS than sign-off's (740.7 against 717.8 ps). Those paths are mostly RVT hold buffers with 93 ps of hold slack at FF, so the list goes on from the voxel inputs under 45 ps in the same way: 23 more cells, 150 in all. Sign-off's setup at the top then reads +37.2 ps and flat timing's +14.3 ps, and hold is unchanged (run R39). For the next full build: a setup margin for the routed repair that covers the flow's 9 ps of optimism against sign-off and flat timing's later mean.
      - Sign-off's slack check at the top and flat timing.
+   * - D14
+     - The top's stages and routes in run R38 ran at 8 threads and B1's slice route at 6, against make's defaults of 4 and 7. A router's result depends on its thread count, and the top's swap list names cells that its repairs made (``hold4065`` among them), so a clean ``make signoff`` at the defaults would not reproduce the signed-off top, and its swap stage would stop on a missing instance.
+     - high
+     - The level settings name the counts: 8 for every stage of the top (``flow/opu_top.mk``) and 6 for B1's slice route (``B1_ROUTE_THREADS``).
+     - The clean ``make signoff``.

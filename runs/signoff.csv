@@ -47,8 +47,8 @@ opu_top,exceptions,18
 opu_top,hold_slack_ns,0.011761
 opu_top,max_delays_ns,1
 opu_top,period_ns,1
-opu_top,power_mw,163.54
-opu_top,setup_slack_ns,0.016084
+opu_top,power_mw,163.541
+opu_top,setup_slack_ns,0.037153
 opu_top,synth_cells,13875
 opu_top,timed_endpoints,23898
 opu_top,wire_length_um,141930

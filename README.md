@@ -6,20 +6,19 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-Both revisions give **SIGNOFF PASS** at every level, each level in a run of its own in run R38's build (B1's geometry is A0's); the block is not yet released, since the items under "What is open" remain: one own check (flat timing) and the clean end-to-end `make signoff`. The figures below come from run R38 (commits c129b98 to the commit of this README, in the build of run R35 with each stage redone where its inputs changed; see `runs/R38_top_grid_and_b1.rst`), and from runs R35 and R37 where a row says so.
+Both revisions give **SIGNOFF PASS** at every level, each level in a run of its own (B1's geometry is A0's), and every own check passes on A0's final netlists; `signoff/pending` is empty. The block is not yet released, since the clean end-to-end `make signoff` has not passed (see "What is open"). The figures below come from runs R38 and R39 (commits c129b98 to the commit of this README, in the build of run R35 with each stage redone where its inputs changed; see `runs/R38_top_grid_and_b1.rst` and `runs/R39_flat_timing_and_threads.rst`), and from runs R35 and R37 where a row says so.
 
 | Level | A0 | B1 |
 |---|---|---|
 | `opu_slice` | **SIGNOFF PASS** (28 passed, run R38, on its GDS streamed again; the same figures as run R35: setup +135.2 ps, hold +8.2 ps) | **SIGNOFF PASS** (29 passed, run R38, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
 | `opu_geometry` | **SIGNOFF PASS** (28 passed, run R38): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
-| `opu_top` | **SIGNOFF PASS** (30 passed, run R38, after its 127 threshold-voltage swaps): setup +16.1 ps at SS, hold +11.8 ps at FF, clock-pin slew at most 57.5 ps, port skew at most 31.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | **SIGNOFF PASS** (30 passed, run R38, the frozen check among them): setup +14.9 ps at SS, hold +7.4 ps at FF, clock-pin slew at most 58.6 ps, port skew at most 32.3 ps, IR drop 0.83% |
+| `opu_top` | **SIGNOFF PASS** (30 passed, run R39, after its 150 threshold-voltage swaps): setup +37.2 ps at SS, hold +11.8 ps at FF, clock-pin slew at most 57.5 ps, port skew at most 31.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | **SIGNOFF PASS** (30 passed, run R38, the frozen check among them): setup +14.9 ps at SS, hold +7.4 ps at FF, clock-pin slew at most 58.6 ps, port skew at most 32.3 ps, IR drop 0.83% |
 
-What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of run R37: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3; IR drop 0.83%), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which now keeps A0's clock wires and routes every signal net again (D7; the B1 slice signs off), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11; +11.8 ps at FF in sign-off) and the M4 pads of the strips' via stacks (D12; DRC passes at the top). The layout check passes at every level (the top: 59 of 59 spare squares, 2.44% spares, channels 2.0 um), and the scan shift passes through all 8 chains, on run R38's top before its swaps and with the first 61 of them; neither has run on the final list of 127, which changes only cells' flavours. `make handoff` wrote the 13 views of each revision from run R38's final tops. The B1 layer check passes both levels on the final GDS (only routing and via layers differ), and its self-test passes.
+What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of run R37: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3; IR drop 0.83%), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which now keeps A0's clock wires and routes every signal net again (D7; the B1 slice signs off), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11; +11.8 ps at FF in sign-off) and the M4 pads of the strips' via stacks (D12; DRC passes at the top). The voxel inputs' paths into lane 1 (D13) now pass flat timing after 23 more swaps (run R39), and the thread counts of the signed-off runs are pinned in the level settings (D14). On A0's final netlists of run R39 every own check passes: flat timing (func setup +14.3 ps at SS, hold +1.9 ps at FF; shift +868.6 and +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check (the top: 59 of 59 spare squares, 2.44% spares, channels 2.0 um). `make handoff` wrote the 13 views of each revision from run R38's final tops, before the last 23 swaps. The B1 layer check passes both levels on the final GDS (only routing and via layers differ), and its self-test passes.
 
 What is open, each with its figure in `signoff/pending`:
 
-* Flat timing (`scripts/flat_timing`) misses func setup by 6.8 ps at SS on two voxel inputs into lane 1 (`s_vox_tdata[111]` and `[89]`): its port budgets count from the mean arrival of every register of the flat netlist, partitions' included, 23 ps later than sign-off's (finding D13). Hold and shift mode pass.
-* `make signoff` has not passed end to end from a clean checkout (C7); run R35 is the last clean run, and the stages changed since then were run in its build.
+* `make signoff` has not passed end to end from a clean checkout (C7); run R35 is the last clean run, and the stages changed since then were run in its build. A clean run with the pinned thread counts was started (run R39) and had not ended when this README was written.
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
 
@@ -27,8 +26,8 @@ Timing, power and drop figures rest on the SRAM macros' typical-only views and a
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +135.2 ps, hold +8.2 ps (sign-off); B1 +136.0 ps, +4.5 ps | R35, R38 |
 | Core clock, geometry | as above | setup +27.5 ps, hold +1.3 ps (sign-off) | R37, R38 |
-| Core clock, top | as above | sign-off: setup +16.1 ps at SS, hold +11.8 ps at FF (before the swaps: setup -2.9 ps); B1 +14.9 ps, +7.4 ps | R38 |
-| Flat timing | the same, across the levels | func: setup -6.8 ps at SS (`s_vox_tdata[111]`), hold +1.9 ps at FF; shift: setup +868.6 ps, hold +7.5 ps | R38, `scripts/flat_timing` |
+| Core clock, top | as above | sign-off: setup +37.2 ps at SS, hold +11.8 ps at FF (R39; before any swap, R38: setup -2.9 ps); B1 +14.9 ps, +7.4 ps (R38, 127 swaps) | R38, R39 |
+| Flat timing | the same, across the levels | func: setup +14.3 ps at SS (`m_feat_tready`), hold +1.9 ps at FF; shift: setup +868.6 ps, hold +7.5 ps | R39, `scripts/flat_timing` |
 | Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench, R38 |
 | Cells | about 120,000 placed in total | 24,025 a slice, 26,485 in geometry, taps included and fill left out (R35); 21,894 in the top (R38) | R35, R38 |
 | Utilization | 53% slice, 52% geometry | slice 51.17%, geometry 50.52% | R37, `check_layout.tcl` |
