@@ -194,7 +194,7 @@ $(B)/5_3_fill.odb: $(B)/stamps/fill
 
 # Threshold-voltage swaps on the filled database, where a level names a list of them (FINAL_VT_SWAPS)
 $(B)/stamps/swap: $(B)/5_3_fill.odb FORCE
-	$(call stamp,FINAL_VT_SWAPS,flow/swap.tcl flow/common.tcl $< $(FINAL_VT_SWAPS))
+	$(call stamp,FINAL_VT_SWAPS FINAL_FILL_CELLS,flow/swap.tcl flow/common.tcl $< $(FINAL_VT_SWAPS))
 
 $(B)/5_4_swap.odb: $(B)/stamps/swap
 	$(call openroad_stage,$(B)/5_3_fill.odb,swap)
