@@ -333,3 +333,8 @@ The clean build R35 and the repair run R36 were read from their run records, the
      - high
      - The level settings name the counts: 8 for every stage of the top (``flow/opu_top.mk``) and 6 for B1's slice route (``B1_ROUTE_THREADS``).
      - The clean ``make signoff``.
+   * - D15
+     - B1's route stage on the swapped top stopped after its route, since the fill cells that it placed again differed from A0's: the filler placer gives each fill cell its neighbours' flavour, and 1,157 of A0's fill cells kept the flavour of the cells before the swaps (run R39). B1's fill would otherwise differ from A0's below M1.
+     - high
+     - The swap stage places the fill cells again after its swaps, in the same places (``flow/swap.tcl``).
+     - B1's route stage, which requires A0's fill, and the B1 layer check.

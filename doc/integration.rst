@@ -163,9 +163,6 @@ The first change lands in every slice and the second in the top, so ``opu_slice.
 Open items
 ----------
 
-The block is not signed off. Until one sign-off run passes at every level, the views that ``make handoff`` writes come from the best routed databases so far and can change. The README's Status section lists every open item with its figure and the run that measured it, and ``signoff/pending`` holds the same misses. Check both before you rely on a figure from these views.
+The block is not released. Each level of both revisions passes sign-off in a run of its own, and the project's own checks pass on A0's final netlists (run R39), but those levels were built stage by stage over several runs, and one ``make signoff`` from a clean checkout has not yet rebuilt and passed them all. Until it does, the views that ``make handoff`` writes come from the best routed databases so far and can change. The README's Status section lists every open item with its figure and the run that measured it, and ``signoff/pending`` holds any miss. Check both before you rely on a figure from these views.
 
-At run R37 the open items that touch the interface are these. The top misses hold on one input,
-``m_feat_tready``, by 8.5 ps at FF and 0.3 ps at SS against the port budget's minimum external delay of 0;
-flat timing reads -4.3 ps at FF on the same path. One spare flop's clock pin has 67.6 ps of slew at TT
-against 60. B1 is not built, so ``make handoff`` writes A0's views alone.
+No open item touches the interface at run R39. The tightest port paths are on ``m_feat_tready``: setup +37.2 ps at SS and hold +11.8 ps at FF in sign-off's timing of the top, and setup +14.3 ps at SS in flat timing, whose port budgets count from the mean arrival of every register of the flat netlist, partitions' included. Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.

@@ -81,3 +81,24 @@ signed-off top, and its swap stage would have stopped on a missing instance (fin
 now name the counts: ``THREADS`` and ``ROUTE_THREADS`` of 8 in ``flow/opu_top.mk``, and ``B1_ROUTE_THREADS``
 of 6 in ``flow/opu_slice.mk``, which B1's route stage takes. Whether the clean build reproduces the signed-off
 layouts is for the clean run to show.
+
+B1's route and the fill cells' flavours
+---------------------------------------
+
+With the thread counts pinned, B1's change stage ran on the swapped A0 top, and its route stage took the
+wires off every signal net, routed them again at 8 threads and then stopped:
+
+::
+
+   Error: eco_route.tcl, 111 the fill cells came back elsewhere than A0 placed them
+
+The route stage takes the fill cells off, routes, places them again and requires A0's fill. A session that
+took the fill cells off A0's final top and placed them again found the same 448,843 cells in the same places
+and 1,157 of them in another flavour, such as ``FILLER_11_4524`` in LVT for RVT: the filler placer gives each
+fill cell its neighbours' flavour, and A0's fill cells kept the flavour of the cells before the swaps
+(finding D15). In run R38 this did not show, since B1's change stage ran on the top before its swaps. The
+swap stage now places the fill cells again after its swaps, in the same places; the same session on the new
+final top then found no difference. A0's final top and its GDS were written again, and B1's change and route
+stages ran again on them. ``signoff run signoff/opu_top.toml --record`` on the top with its fill placed again
+gave ``SIGNOFF PASS opu_top: 30 passed`` with the same figures as above (setup +37.2 ps, hold +11.8 ps; DRC
+and LVS pass).
