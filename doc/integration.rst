@@ -165,4 +165,4 @@ Open items
 
 The block is not released. Each level of both revisions passes sign-off in a run of its own, and the project's own checks pass on A0's final netlists (run R39), but those levels were built stage by stage over several runs, and one ``make signoff`` from a clean checkout has not yet rebuilt and passed them all. Until it does, the views that ``make handoff`` writes come from the best routed databases so far and can change. The README's Status section lists every open item with its figure and the run that measured it, and ``signoff/pending`` holds any miss. Check both before you rely on a figure from these views.
 
-No open item touches the interface at run R39. The tightest port paths are on ``m_feat_tready``: setup +37.2 ps at SS and hold +11.8 ps at FF in sign-off's timing of the top, and setup +14.3 ps at SS in flat timing, whose port budgets count from the mean arrival of every register of the flat netlist, partitions' included. Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.
+No open item touches the interface at run R39. The tightest port paths are on ``m_feat_tready``: setup +37.2 ps at SS and hold +11.8 ps at FF in sign-off's timing of A0's top (B1: setup +26.4 ps on the same input), and setup +14.3 ps at SS in flat timing, whose port budgets count from the mean arrival of every register of the flat netlist, partitions' included. Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.

@@ -102,3 +102,53 @@ final top then found no difference. A0's final top and its GDS were written agai
 stages ran again on them. ``signoff run signoff/opu_top.toml --record`` on the top with its fill placed again
 gave ``SIGNOFF PASS opu_top: 30 passed`` with the same figures as above (setup +37.2 ps, hold +11.8 ps; DRC
 and LVS pass).
+
+B1's top
+--------
+
+B1's change stage ran on the refilled A0 top with the B1 slice's views (23 spares: a spare flop and 22 gates
+of the register file's cluster, as in run R38), and its route stage took the wires off every signal net,
+kept A0's clock wires, routed at 8 threads with no marker left and found A0's fill. Its swap stage found all
+150 cells at their masters already (``Cells swapped: 0``). The flow's final report read setup +45.9 ps and
+hold +4.5 ps. ``signoff run signoff/opu_top_b1.toml --record`` gave ``SIGNOFF PASS opu_top_b1: 30 passed``:
+
+==================================  ==============================  ==============================
+Figure                              R38 (127 swaps)                 R39 (150 swaps)
+==================================  ==============================  ==============================
+Setup at SS                         +14.9 ps                        +26.4 ps, ``m_feat_tready`` to
+                                                                    ``m_feat_tdata[31]_reg``
+Hold at FF                          +7.4 ps                         +7.4 ps, inside lane 0's input
+                                                                    slots
+Port skew                           at most 32.3 ps                 32.3 ps at SS, 19.7 ps at FF
+Clock-pin slew at TT                58.6 ps                         58.6 ps
+IR drop, VDD and VSS                0.83%                           0.83% and 0.74%
+Frozen check                        pass                            pass: placement, base layers,
+                                                                    clock tree, pins, pin order,
+                                                                    ports and outline unchanged
+==================================  ==============================  ==============================
+
+DRC, LVS, equivalence against the patched RTL, the B1 bench, gate simulation and mutants pass. ``make
+check-b1-layers`` passed both levels on the final GDS: in the slice only M1 to M5 wiring and V1 to V4
+differ, in the top M1 to M7 wiring and V1 to V6, and every base layer is the same. ``make handoff`` wrote the
+13 views of each revision from these final tops.
+
+The build from a clean checkout
+-------------------------------
+
+``make signoff`` started at 17:58 in a fresh clone of commit baf6e44, with ``build`` linked to an empty
+folder, at the lowest scheduling priority beside the runs above. At 19:44, while the partitions routed, the
+clone was fast-forwarded to commit 6136efb for the swap stage's fill (D15); that change touches no stage of
+a partition, and the partitions' stages did not start again. By 22:45:
+
+* The slice's and geometry's databases came out as in the signed-off runs: the same netlists, parasitics
+  but for their date line, final reports and views, byte for byte.
+* Geometry's sign-off run gave ``SIGNOFF PASS opu_geometry: 28 passed``, its figures within 2% of
+  ``runs/signoff.csv`` (the record item).
+* The top's synthesis, floorplan, scan and grid databases came out byte for byte as in this build, and the
+  top had reached global placement.
+
+The run had not ended when this record was written. It is a trial of the clean build, with the change of
+commit on the way, and does not stand for the clean ``make signoff`` that closure asks for.
+
+``make test`` passed from a clean clone of commit 1730c6c with an empty HOME in 1,595 s, at lowered priority
+beside the sign-off runs and the clean build.

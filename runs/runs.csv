@@ -49,3 +49,4 @@ R38,opu_top_b1,sign-off before the second swap list (FAIL: setup),integrated,-1.
 R38,opu_top,sign-off with 127 swaps (PASS),integrated,16.1,0.0,11.8,0,0,21894,3486.7,,1906,R38_top_grid_and_b1.rst
 R38,opu_top_b1,sign-off with 127 swaps (PASS),integrated,14.9,0.0,7.4,0,0,21894,3486.7,,1906,R38_top_grid_and_b1.rst
 R39,opu_top,sign-off with 150 swaps (PASS),integrated,37.2,0.0,11.8,0,0,21894,3486.7,,1906,R39_flat_timing_and_threads.rst
+R39,opu_top_b1,sign-off with 150 swaps (PASS),integrated,26.4,0.0,7.4,0,0,21894,3486.7,,1906,R39_flat_timing_and_threads.rst

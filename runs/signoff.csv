@@ -62,7 +62,7 @@ opu_top_b1,hold_slack_ns,0.007375
 opu_top_b1,max_delays_ns,1
 opu_top_b1,period_ns,1
 opu_top_b1,power_mw,163.503
-opu_top_b1,setup_slack_ns,0.014852
+opu_top_b1,setup_slack_ns,0.026411
 opu_top_b1,synth_cells,13912
 opu_top_b1,timed_endpoints,23900
 opu_top_b1,wire_length_um,140169

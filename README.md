@@ -12,13 +12,13 @@ Both revisions give **SIGNOFF PASS** at every level, each level in a run of its 
 |---|---|---|
 | `opu_slice` | **SIGNOFF PASS** (28 passed, run R38, on its GDS streamed again; the same figures as run R35: setup +135.2 ps, hold +8.2 ps) | **SIGNOFF PASS** (29 passed, run R38, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
 | `opu_geometry` | **SIGNOFF PASS** (28 passed, run R38): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
-| `opu_top` | **SIGNOFF PASS** (30 passed, run R39, after its 150 threshold-voltage swaps): setup +37.2 ps at SS, hold +11.8 ps at FF, clock-pin slew at most 57.5 ps, port skew at most 31.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | **SIGNOFF PASS** (30 passed, run R38, the frozen check among them): setup +14.9 ps at SS, hold +7.4 ps at FF, clock-pin slew at most 58.6 ps, port skew at most 32.3 ps, IR drop 0.83% |
+| `opu_top` | **SIGNOFF PASS** (30 passed, run R39, after its 150 threshold-voltage swaps): setup +37.2 ps at SS, hold +11.8 ps at FF, clock-pin slew at most 57.5 ps, port skew at most 31.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | **SIGNOFF PASS** (30 passed, run R39, the frozen check among them): setup +26.4 ps at SS, hold +7.4 ps at FF, clock-pin slew at most 58.6 ps, port skew at most 32.3 ps, IR drop 0.83%; only routing and via layers differ from A0 |
 
-What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of run R37: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3; IR drop 0.83%), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which now keeps A0's clock wires and routes every signal net again (D7; the B1 slice signs off), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11; +11.8 ps at FF in sign-off) and the M4 pads of the strips' via stacks (D12; DRC passes at the top). The voxel inputs' paths into lane 1 (D13) now pass flat timing after 23 more swaps (run R39), and the thread counts of the signed-off runs are pinned in the level settings (D14). On A0's final netlists of run R39 every own check passes: flat timing (func setup +14.3 ps at SS, hold +1.9 ps at FF; shift +868.6 and +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check (the top: 59 of 59 spare squares, 2.44% spares, channels 2.0 um). `make handoff` wrote the 13 views of each revision from run R38's final tops, before the last 23 swaps. The B1 layer check passes both levels on the final GDS (only routing and via layers differ), and its self-test passes.
+What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of run R37: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3; IR drop 0.83%), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which now keeps A0's clock wires and routes every signal net again (D7; the B1 slice signs off), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11; +11.8 ps at FF in sign-off) and the M4 pads of the strips' via stacks (D12; DRC passes at the top). The voxel inputs' paths into lane 1 (D13) now pass flat timing after 23 more swaps (run R39), and the thread counts of the signed-off runs are pinned in the level settings (D14). On A0's final netlists of run R39 every own check passes: flat timing (func setup +14.3 ps at SS, hold +1.9 ps at FF; shift +868.6 and +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check (the top: 59 of 59 spare squares, 2.44% spares, channels 2.0 um). `make handoff` wrote the 13 views of each revision from run R39's final tops. The B1 layer check passes both levels on run R39's GDS (only routing and via layers differ), B1's fill now matches A0's, flavours included (D15), and the check's self-test passes (run R38).
 
 What is open, each with its figure in `signoff/pending`:
 
-* `make signoff` has not passed end to end from a clean checkout (C7); run R35 is the last clean run, and the stages changed since then were run in its build. A clean run with the pinned thread counts was started (run R39) and had not ended when this README was written.
+* `make signoff` has not passed end to end from a clean checkout (C7); run R35 is the last clean run, and the stages changed since then were run in its build. A trial of it (run R39, started from commit baf6e44 and moved to 6136efb while the partitions routed) rebuilt both partitions byte for byte as signed off, passed geometry's sign-off with its figures within 2% of the recorded ones, and rebuilt the top's synthesis, floorplan, scan and grid byte for byte; it had reached the top's placement when this README was written, and does not count as the clean run.
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
 
@@ -26,7 +26,7 @@ Timing, power and drop figures rest on the SRAM macros' typical-only views and a
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +135.2 ps, hold +8.2 ps (sign-off); B1 +136.0 ps, +4.5 ps | R35, R38 |
 | Core clock, geometry | as above | setup +27.5 ps, hold +1.3 ps (sign-off) | R37, R38 |
-| Core clock, top | as above | sign-off: setup +37.2 ps at SS, hold +11.8 ps at FF (R39; before any swap, R38: setup -2.9 ps); B1 +14.9 ps, +7.4 ps (R38, 127 swaps) | R38, R39 |
+| Core clock, top | as above | sign-off: setup +37.2 ps at SS, hold +11.8 ps at FF (before any swap, R38: setup -2.9 ps); B1 +26.4 ps, +7.4 ps | R38, R39 |
 | Flat timing | the same, across the levels | func: setup +14.3 ps at SS (`m_feat_tready`), hold +1.9 ps at FF; shift: setup +868.6 ps, hold +7.5 ps | R39, `scripts/flat_timing` |
 | Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench, R38 |
 | Cells | about 120,000 placed in total | 24,025 a slice, 26,485 in geometry, taps included and fill left out (R35); 21,894 in the top (R38) | R35, R38 |
@@ -67,7 +67,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It took 19.5 minutes on 15 cores, beside sign-off runs, from a clean clone with an empty HOME (commit fb166a7).
+It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It took 19.5 minutes on 15 cores, beside sign-off runs, from a clean clone with an empty HOME (commit fb166a7), and 26.6 minutes at lowered priority beside two sign-off runs and a full build (commit 1730c6c).
 
 To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_geometry`, `opu_top`), or `make place-all`; `make final LEVEL=...` goes on to the GDS. Between detailed route and fill, a repair stage extracts the routed wires in a session of its own and, where a level misses its setup or hold margin or a slew limit, repairs the paths; a partition then routes only the nets that the repair changed, among its own wires, and the top routes every signal net again (`ROUTE_ECO_REROUTE`). A level that meets its margins passes through unchanged. A level may list threshold-voltage swaps for the filled database (`FINAL_VT_SWAPS`, generated by `scripts/vt_swap_list.tcl`): each swap keeps the cell's size and pins, so no wire moves. B1's route stage keeps A0's clock wires and routes every signal net again (`ECO_ROUTE_KEEP_WIRES`).
 
