@@ -144,9 +144,15 @@ a partition, and the partitions' stages did not start again. By 22:45:
   but for their date line, final reports and views, byte for byte.
 * Geometry's sign-off run gave ``SIGNOFF PASS opu_geometry: 28 passed``, its figures within 2% of
   ``runs/signoff.csv`` (the record item).
-* The top's synthesis, floorplan, scan and grid databases came out byte for byte as in this build, and the
-  top had reached global placement.
+* The top's synthesis, floorplan, scan, grid and placement databases came out byte for byte as in this
+  build.
 
+From there the top diverged: its clock tree stage, from a placed database byte for byte the same as this
+build's, mirrored 7,780 cells where this build's mirrored 7,779 (``DPL-0020``), and the HPWL after it read
+121,239.2 um against 121,238.5 um; every other line of the two stage logs is the same (finding D16). Three
+runs of ``optimize_mirroring`` alone on the placed top mirrored 1,245 cells each time, so that command repeats
+on one input, and the difference more likely comes from earlier in the stage; its cause was not found. A second try, the stage run twice on the same input in a
+scratch folder, stopped at its chain check, since the scratch folder lacked the stitch stage's chain list.
 The run had not ended when this record was written. It is a trial of the clean build, with the change of
 commit on the way, and does not stand for the clean ``make signoff`` that closure asks for.
 
