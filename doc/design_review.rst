@@ -339,7 +339,7 @@ The clean build R35 and the repair run R36 were read from their run records, the
      - The swap stage places the fill cells again after its swaps, in the same places (``flow/swap.tcl``).
      - B1's route stage, which requires A0's fill, and the B1 layer check.
    * - D16
-     - The clean-build trial's top clock tree stage, from a placed database byte for byte the same as the signed-off top's, with the same scripts and 8 threads, mirrored 7,780 cells where the signed-off run mirrored 7,779; every other line of the two logs is the same (run R39). Every later stage of the top then differs, so the committed swap list may name cells that the clean build does not make, and sign-off's record item compares the top's figures with the recorded ones within 2%. Three runs of ``optimize_mirroring`` alone on the placed top mirrored the same count each time, so the cause more likely lies earlier in the stage; it was not found.
+     - The clean-build trial's top clock tree stage, from a placed database byte for byte the same as the signed-off top's, with the same scripts and 8 threads, mirrored 7,780 cells where the signed-off run mirrored 7,779; every other line of the two logs is the same (run R39). Every later stage of the top then differs, so the committed swap list may name cells that the clean build does not make, and sign-off's record item compares the top's figures with the recorded ones within 2%. Run twice side by side on the same input at 8 threads, the stage mirrored 7,778 and 7,780 cells, with logs alike up to that line: the stage does not repeat, and the cause, in its final detailed placement and mirroring or in state that the log does not show, was not found.
      - high
-     - None yet. To find: run the clock tree stage twice on the same input and compare the databases; to remove the dependence on one database: derive the swap list in the flow from the build's own routed top (its through-pins come from synthesis, which reproduces).
+     - None yet. To find: save the database before the stage's final detailed placement in two runs and compare; to remove the dependence on one database: derive the swap list in the flow from the build's own routed top (its through-pins come from synthesis, which reproduces).
      - The clean ``make signoff``.

@@ -151,8 +151,11 @@ From there the top diverged: its clock tree stage, from a placed database byte f
 build's, mirrored 7,780 cells where this build's mirrored 7,779 (``DPL-0020``), and the HPWL after it read
 121,239.2 um against 121,238.5 um; every other line of the two stage logs is the same (finding D16). Three
 runs of ``optimize_mirroring`` alone on the placed top mirrored 1,245 cells each time, so that command repeats
-on one input, and the difference more likely comes from earlier in the stage; its cause was not found. A second try, the stage run twice on the same input in a
-scratch folder, stopped at its chain check, since the scratch folder lacked the stitch stage's chain list.
+on one input. The clock tree stage itself, run twice side by side on this build's
+``3_3_stitch.odb`` at 8 threads into a scratch folder, mirrored 7,778 and 7,780 cells: the stage does not
+repeat, and its two logs differ only in those lines and the HPWL after them (121,238.1 and 121,239.2 um), so
+the detailed placement and mirroring at the stage's end depend on something that the logs do not show. Its
+cause was not found.
 The run had not ended when this record was written. It is a trial of the clean build, with the change of
 commit on the way, and does not stand for the clean ``make signoff`` that closure asks for.
 

@@ -18,7 +18,7 @@ What is closed: the partitions at their die goals (C5), geometry's clock-pin sle
 
 What is open, each with its figure in `signoff/pending`:
 
-* `make signoff` has not passed end to end from a clean checkout (C7); run R35 is the last clean run, and the stages changed since then were run in its build. A trial of it (run R39, started from commit baf6e44 and moved to 6136efb while the partitions routed) rebuilt both partitions byte for byte as signed off, passed geometry's sign-off with its figures within 2% of the recorded ones, and rebuilt the top's synthesis, floorplan, scan and grid byte for byte; the top's clock tree stage then mirrored one cell more than the signed-off run's, from the same placed database (D16, cause not found), so the clean build's top will differ from the signed-off one, and its swap list may name cells that it does not make. The trial had not ended when this README was written, and does not count as the clean run.
+* `make signoff` has not passed end to end from a clean checkout (C7); run R35 is the last clean run, and the stages changed since then were run in its build. A trial of it (run R39, started from commit baf6e44 and moved to 6136efb while the partitions routed) rebuilt both partitions byte for byte as signed off, passed geometry's sign-off with its figures within 2% of the recorded ones, and rebuilt the top's synthesis, floorplan, scan and grid byte for byte; the top's clock tree stage then mirrored one cell more than the signed-off run's, from the same placed database, and two runs of that stage side by side on one input differ by two cells (D16, cause not found), so the clean build's top will differ from the signed-off one, and its swap list may name cells that it does not make. The trial had not ended when this README was written, and does not count as the clean run.
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
 
