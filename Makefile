@@ -192,14 +192,21 @@ $(B)/stamps/fill: $(B)/5_2_eco.odb FORCE
 $(B)/5_3_fill.odb: $(B)/stamps/fill
 	$(call openroad_stage,$(B)/5_2_eco.odb,fill)
 
-# Threshold-voltage swaps on the filled database, where a level names a list of them (FINAL_VT_SWAPS)
+# Threshold-voltage swaps on the filled database, where a level names the pins and inputs whose setup paths
+# get faster flavours (FINAL_VT_SWAP_THROUGH, FINAL_VT_SWAP_FROM): a first session finds the list on the
+# level's own routed wires, as the repair stage extracted them, and a second applies it
+export FINAL_VT_SWAPS = $(B)/5_4_swap.list
 $(B)/stamps/swap: $(B)/5_3_fill.odb FORCE
-	$(call stamp,FINAL_VT_SWAPS FINAL_FILL_CELLS,flow/swap.tcl flow/common.tcl $< $(FINAL_VT_SWAPS))
+	$(call stamp,FINAL_VT_SWAP_% FINAL_FILL_CELLS,flow/vt_swap_list.tcl flow/swap.tcl flow/common.tcl $< $(B)/5_2_eco.spef $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 
 $(B)/5_4_swap.odb: $(B)/stamps/swap
+	@mkdir -p $(B)/logs
+	INPUT=$(B)/5_3_fill.odb SPEF=$(B)/5_2_eco.spef OUTPUT=$(FINAL_VT_SWAPS) $(OPENROAD) -log $(B)/logs/swap_list.log \
+	  flow/vt_swap_list.tcl
+	@scripts/check_log.sh $(B)/logs/swap_list.log
 	$(call openroad_stage,$(B)/5_3_fill.odb,swap)
 
-FINAL_INPUT = $(if $(FINAL_VT_SWAPS),$(B)/5_4_swap.odb,$(B)/5_3_fill.odb)
+FINAL_INPUT = $(if $(FINAL_VT_SWAP_THROUGH),$(B)/5_4_swap.odb,$(B)/5_3_fill.odb)
 
 $(B)/stamps/final: $(FINAL_INPUT) FORCE
 	$(call stamp,STITCH_CHAINS FINAL_FILL_CELLS,flow/final.tcl flow/common.tcl $<)
@@ -300,13 +307,19 @@ $(addprefix signoff-,$(SIGNOFF_RUNS)):
 	signoff run signoff/$(@:signoff-%=%).toml -j $(THREADS) --out build/signoff/$(@:signoff-%=%) || \
 	  echo $(@:signoff-%=%) >> $(SIGNOFF_FAILED)
 
+# A0's own checks with their self-tests, as soon as A0's top is built, beside B1's build and sign-off
+.PHONY: signoff-own-checks
+signoff-own-checks: build-opu_top
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own-checks-selftest || echo own-checks-selftest >> $(SIGNOFF_FAILED)
+
 # Every level of both revisions to GDS and sign-off, the own checks with their self-tests, the B1 layer
 # check, and the hand-off views
 signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -j 4 signoff-opu_top signoff-opu_top_b1
+	$(MAKE) --no-print-directory -j 4 signoff-opu_top signoff-opu_top_b1 signoff-own-checks
 	status=0; \
-	for target in own-checks own-checks-selftest check-b1-layers check-b1-layers-selftest handoff; do \
+	for target in check-b1-layers check-b1-layers-selftest handoff; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed at $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; status=1; fi; \

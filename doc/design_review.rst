@@ -326,7 +326,7 @@ The clean build R35 and the repair run R36 were read from their run records, the
    * - D13
      - With hold repaired to +15 ps after the route (D11), the top misses setup by 2.9 ps at SS at 6 endpoints (sign-off; -25.8 ps in flat timing): ``m_feat_tready`` through lane 1's ready logic into its output data registers ``m_feat_tdata[66]`` to ``[82]``. Each path carries two hold buffers (about 116 ps at SS) that hold repair put on those registers' inputs, and an AO21x1 that drives 12 loads at 176 ps of slew. The flow's final report read +5.9 ps against sign-off's -2.9 ps, so the routed repair's 5 ps setup margin did not start a setup repair (run R38).
      - medium
-     - A stage after fill swaps cells to faster flavours of the same size and pins, so that no wire moves (``flow/swap.tcl``, ``FINAL_VT_SWAPS``): the AO21 and the gates and buffers on those paths under 45 ps to SLVT and their RVT hold buffers to LVT, and the same on lane 0's paths, which B1's full signal route left 1.1 ps short: 127 cells listed by ``scripts/vt_swap_list.tcl``. In the flow's extracted timing of A0, setup through the two AO21s goes from +5.9 to +59.6 ps and hold at FF from +31.2 to +25.9 ps (run R38). Flat timing then misses by 6.8 ps at SS on two voxel inputs into lane 1 (``s_vox_tdata[111]`` and ``[89]``), since its port budgets count from the mean arrival of every register of the flat netlist, partitions' included, 23 ps later at SS than sign-off's (740.7 against 717.8 ps). Those paths are mostly RVT hold buffers with 93 ps of hold slack at FF, so the list goes on from the voxel inputs under 45 ps in the same way: 23 more cells, 150 in all. Sign-off's setup at the top then reads +37.2 ps and flat timing's +14.3 ps, and hold is unchanged (run R39). For the next full build: a setup margin for the routed repair that covers the flow's 9 ps of optimism against sign-off and flat timing's later mean.
+     - A stage after fill swaps cells to faster flavours of the same size and pins, so that no wire moves (``flow/swap.tcl``, ``FINAL_VT_SWAP_THROUGH``): the AO21 and the gates and buffers on those paths under 45 ps to SLVT and their RVT hold buffers to LVT, and the same on lane 0's paths, which B1's full signal route left 1.1 ps short: 127 cells listed by ``flow/vt_swap_list.tcl``. In the flow's extracted timing of A0, setup through the two AO21s goes from +5.9 to +59.6 ps and hold at FF from +31.2 to +25.9 ps (run R38). Flat timing then misses by 6.8 ps at SS on two voxel inputs into lane 1 (``s_vox_tdata[111]`` and ``[89]``), since its port budgets count from the mean arrival of every register of the flat netlist, partitions' included, 23 ps later at SS than sign-off's (740.7 against 717.8 ps). Those paths are mostly RVT hold buffers with 93 ps of hold slack at FF, so the list goes on from the voxel inputs under 45 ps in the same way: 23 more cells, 150 in all. Sign-off's setup at the top then reads +37.2 ps and flat timing's +14.3 ps, and hold is unchanged (run R39). For the next full build: a setup margin for the routed repair that covers the flow's 9 ps of optimism against sign-off and flat timing's later mean.
      - Sign-off's slack check at the top and flat timing.
    * - D14
      - The top's stages and routes in run R38 ran at 8 threads and B1's slice route at 6, against make's defaults of 4 and 7. A router's result depends on its thread count, and the top's swap list names cells that its repairs made (``hold4065`` among them), so a clean ``make signoff`` at the defaults would not reproduce the signed-off top, and its swap stage would stop on a missing instance.
@@ -339,7 +339,7 @@ The clean build R35 and the repair run R36 were read from their run records, the
      - The swap stage places the fill cells again after its swaps, in the same places (``flow/swap.tcl``).
      - B1's route stage, which requires A0's fill, and the B1 layer check.
    * - D16
-     - The clean-build trial's top clock tree stage, from a placed database byte for byte the same as the signed-off top's, with the same scripts and 8 threads, mirrored 7,780 cells where the signed-off run mirrored 7,779; every other line of the two logs is the same (run R39). Every later stage of the top then differs, so the committed swap list may name cells that the clean build does not make, and sign-off's record item compares the top's figures with the recorded ones within 2%. Run twice side by side on the same input at 8 threads, the stage mirrored 7,778 and 7,780 cells, with logs alike up to that line: the stage does not repeat, and the cause, in its final detailed placement and mirroring or in state that the log does not show, was not found.
+     - The clean-build trial's top clock tree stage, from a placed database byte for byte the same as the signed-off top's, with the same scripts and 8 threads, mirrored 7,780 cells where the signed-off run mirrored 7,779; every other line of the two logs is the same (run R39). Every later stage of the top then differs, so the committed swap list may name cells that the clean build does not make, and sign-off's record item compares the top's figures with the recorded ones within 2%. Two runs of the stage side by side on one input at 8 threads, with the placement written out after each step, were the same up to and after the last detailed placement, and differed after mirroring in three cells only: spare flops of one chain (``spare_cluster_1_9_6`` among them), whose tied inputs give both orientations the same wire length (run R40).
      - high
-     - None yet. To find: save the database before the stage's final detailed placement in two runs and compare; to remove the dependence on one database: derive the swap list in the flow from the build's own routed top (its through-pins come from synthesis, which reproduces).
-     - The clean ``make signoff``.
+     - At the top the spare cells are held out of mirroring (``CTS_MIRROR_SPARES = 0``) and keep the orientation that legalisation gave them: three runs of the stage side by side then wrote the same database byte for byte, with 7,365 cells mirrored. The partitions keep mirroring their spares, which gave the same result in every build of them. The swap stage finds its list on each build's own routed wires (``flow/vt_swap_list.tcl``), so that no committed file names cells that the repairs made; on run R39's database it found the same 150 swaps as the list that it replaces.
+     - The clean ``make signoff`` (run R40).

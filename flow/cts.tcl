@@ -307,7 +307,24 @@ repair_setup_and_hold placement
 # Legalize
 join_fences
 detailed_placement
+# Mirroring settles ties between equal wire lengths differently from one run to the next on one input: at
+# the top, two runs at 8 threads left three spare flops of a chain in different orientations and nothing
+# else (finding D16). Where CTS_MIRROR_SPARES is 0, the spare cells, whose inputs are tied, keep the
+# orientation that legalisation gave them, and are held for the step as FIRM, which the step skips.
+set held {}
+if {!$::env(CTS_MIRROR_SPARES)} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "Spare cells held out of mirroring: [llength $held]"
+}
 optimize_mirroring
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

@@ -83,6 +83,8 @@ CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2
 CTS_VT_SWAP = 0
 CTS_DETOURS = 1
 CTS_PAD_TOLERANCE = 5
+# Mirroring moves spare cells too; it gave the same result in every build of this level (finding D16)
+CTS_MIRROR_SPARES = 1
 CTS_INSERTION_PS = 300
 
 # routing

@@ -6,8 +6,8 @@ LEVEL_PARTITIONS = opu_slice opu_geometry
 ROUTING_LAYERS = M2 M7
 # Clock wires keep to the upper layers, where the strips' cells leave them room
 ROUTING_CLOCK_LAYERS = M4 M7
-# Threads of every stage and of detailed route: a placer's or router's result depends on its thread count,
-# and the final stage's swap list names cells that the repairs at this count made (run R38)
+# Threads of every stage and of detailed route: a placer's or router's result depends on its thread count
+# (run R38)
 THREADS = 8
 ROUTE_THREADS = 8
 
@@ -106,6 +106,9 @@ CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2
 CTS_VT_SWAP = 1
 CTS_DETOURS = 0
 CTS_PAD_TOLERANCE = 8
+# Spare cells keep the orientation that legalisation gave them: mirroring them did not repeat from run to
+# run here (finding D16)
+CTS_MIRROR_SPARES = 0
 CTS_INSERTION_PS = 0
 CTS_TRUNK_REPEAT = 70
 CTS_TRUNK_Y = 2.7
@@ -143,12 +146,16 @@ REPORT_IMAGE_WIDTH = 1200
 # final
 # The ready input's AO21 gates that feed the lanes' output data registers drive 12 loads at 176 ps of slew
 # (lane 1) and a BUFx10 with 63 loads (lane 0) at SS. Sign-off found lane 1's paths 2.9 ps short of setup at
-# 6 endpoints (run R38), and B1's full signal route left lane 0's 1.1 ps short at 4. The list swaps both
-# AO21s and every gate and buffer on their paths under 45 ps to SLVT and their RVT hold buffers to LVT (127
-# cells): in the flow's extracted timing of A0, setup through the two AO21s goes from +5.9 to +59.6 ps and
-# hold at FF from +31.2 to +25.9 ps. Flat timing, whose port budgets count from the mean arrival of every
-# register of the flat netlist (23 ps later at SS than the top's own), then missed by 6.8 ps on voxel inputs
-# into lane 1, whose paths are mostly RVT hold buffers with 93 ps of hold slack at FF. The list goes on with
-# the paths from the voxel inputs under 45 ps in the same way (23 cells, 150 in all): in the flow's timing,
-# their worst setup goes from +24.9 to above +47.8 ps, and their worst hold at FF stays +15.3 ps
-FINAL_VT_SWAPS = flow/opu_top.swaps
+# 6 endpoints (run R38), and B1's full signal route left lane 0's 1.1 ps short at 4. The swap stage takes
+# both AO21s and every gate and buffer on their paths under 45 ps to SLVT and their RVT hold buffers to LVT
+# (127 cells in run R38): in the flow's extracted timing of A0, setup through the two AO21s went from +5.9 to
+# +59.6 ps and hold at FF from +31.2 to +25.9 ps. Flat timing, whose port budgets count from the mean
+# arrival of every register of the flat netlist (23 ps later at SS than the top's own), then missed by 6.8 ps
+# on voxel inputs into lane 1, whose paths are mostly RVT hold buffers with 93 ps of hold slack at FF. The
+# stage goes on with the paths from the voxel inputs under 45 ps in the same way (23 cells, 150 in all, run
+# R39): in the flow's timing, their worst setup went from +24.9 to above +47.8 ps, and their worst hold at FF
+# stayed +15.3 ps. The pins are the AO21s' outputs, named by synthesis
+FINAL_VT_SWAP_THROUGH = _18588_/Y _17603_/Y
+FINAL_VT_SWAP_SLACK_PS = 45
+FINAL_VT_SWAP_FROM = s_vox_tvalid s_vox_tdata s_vox_tlast
+FINAL_VT_SWAP_FROM_SLACK_PS = 45
