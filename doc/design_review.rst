@@ -341,5 +341,5 @@ The clean build R35 and the repair run R36 were read from their run records, the
    * - D16
      - The clean-build trial's top clock tree stage, from a placed database byte for byte the same as the signed-off top's, with the same scripts and 8 threads, mirrored 7,780 cells where the signed-off run mirrored 7,779; every other line of the two logs is the same (run R39). Every later stage of the top then differs, so the committed swap list may name cells that the clean build does not make, and sign-off's record item compares the top's figures with the recorded ones within 2%. Two runs of the stage side by side on one input at 8 threads, with the placement written out after each step, were the same up to and after the last detailed placement, and differed after mirroring in three cells only: spare flops of one chain (``spare_cluster_1_9_6`` among them), whose tied inputs give both orientations the same wire length (run R40).
      - high
-     - At the top the spare cells are held out of mirroring (``CTS_MIRROR_SPARES = 0``) and keep the orientation that legalisation gave them: three runs of the stage side by side then wrote the same database byte for byte, with 7,365 cells mirrored. The partitions keep mirroring their spares, which gave the same result in every build of them. The swap stage finds its list on each build's own routed wires (``flow/vt_swap_list.tcl``), so that no committed file names cells that the repairs made; on run R39's database it found the same 150 swaps as the list that it replaces.
+     - At the top the spare cells are held out of mirroring (``CTS_MIRROR_SPARES = 0``) and keep the orientation that legalisation gave them: three runs of the stage side by side then wrote the same database byte for byte, with 7,365 cells mirrored. The partitions keep mirroring their spares, which gave the same result in every build of them. The swap stage finds its list on each build's own routed wires (``flow/vt_swap_list.tcl``), so that no committed file names cells that the repairs made; on run R39's database it found the same 150 swaps as the list that it replaces. Not closed: in the clean ``make signoff`` of run R40 the changed stage, on the same placed database and with a log equal line for line up to the mirroring, mirrored 7,366 cells where the three test runs mirrored 7,365: one pad of the clock trunk (``clk_trunk_top_u_slice0_west_registers_pad6``, MY against R0), whose chain of equal pads gives another tie. Mirroring still breaks ties differently from run to run, so a rebuilt top is not the same byte for byte; the flow no longer depends on it (the swap list), and sign-off's record item holds a rebuilt top's figures within 2% of the recorded ones. A stage that repeats would need mirroring without ties, or none (mirroring shortens the top's wires by 1.7%).
      - The clean ``make signoff`` (run R40).

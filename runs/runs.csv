@@ -50,3 +50,6 @@ R38,opu_top,sign-off with 127 swaps (PASS),integrated,16.1,0.0,11.8,0,0,21894,34
 R38,opu_top_b1,sign-off with 127 swaps (PASS),integrated,14.9,0.0,7.4,0,0,21894,3486.7,,1906,R38_top_grid_and_b1.rst
 R39,opu_top,sign-off with 150 swaps (PASS),integrated,37.2,0.0,11.8,0,0,21894,3486.7,,1906,R39_flat_timing_and_threads.rst
 R39,opu_top_b1,sign-off with 150 swaps (PASS),integrated,26.4,0.0,7.4,0,0,21894,3486.7,,1906,R39_flat_timing_and_threads.rst
+R40,opu_geometry,sign-off --release in the clean make signoff (PASS),integrated,27.5,0.0,1.3,0,0,26487,4273.0,50.52,1131,R40_clean_release_run.rst
+R40,opu_slice,sign-off --release in the clean make signoff (PASS),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R40_clean_release_run.rst
+R40,opu_top,detailed route before the repair,integrated,17.8,0.0,-6.9,0,0,,,,,R40_clean_release_run.rst

@@ -18,7 +18,8 @@ What is closed: the partitions at their die goals (C5), geometry's clock-pin sle
 
 What is open, each with its figure in `signoff/pending`:
 
-* `make signoff` has not passed end to end from a clean checkout (C7); run R35 is the last clean run, and the stages changed since then were run in its build. A trial of it (run R39, started from commit baf6e44 and moved to 6136efb while the partitions routed) rebuilt both partitions byte for byte as signed off, passed geometry's sign-off with its figures within 2% of the recorded ones, and rebuilt the top's synthesis, floorplan, scan and grid byte for byte; the top's clock tree stage then mirrored one cell more than the signed-off run's, from the same placed database, and two runs of that stage side by side on one input differ by two cells (D16, cause not found), so the clean build's top will differ from the signed-off one, and its swap list may name cells that it does not make. The trial had not ended when this README was written, and does not count as the clean run.
+* `make signoff` has not passed end to end from a clean checkout (C7). The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit e8b72d8 with `build` linked to an empty folder (run R40, started 23:59), had not ended when this README was written. In it both partitions gave **SIGNOFF PASS** with `--release` (29 passed each, the lock and record items among them; geometry setup +27.5 ps, hold +1.3 ps; the slice +135.2 ps, +8.2 ps), and their routed layouts equal the signed-off ones (the DEF and SPEF the same line for line). The top's clock tree stage now keeps its spare cells out of mirroring and the swap stage finds its list on the build's own wires (D16), and the top was rebuilt: after its detailed route setup +17.8 ps and hold -6.9 ps, then repaired (103 hold buffers) and routed again. Its sign-off, the own checks and B1's top follow in the same run. The run takes longer than a working session (the partitions 2 h 25 min, the top about 3 h 50 min after them, then the top's sign-off beside B1's top route, and B1's top sign-off), so B1's top sign-off cannot end in this session.
+* The top's clock tree stage still does not repeat byte for byte (D16): in run R40 it mirrored one pad of the clock trunk that three test runs on the same placed database did not (7,366 against 7,365 cells). The flow no longer depends on a repeat, but a rebuilt top's figures differ slightly from run to run.
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
 
