@@ -74,11 +74,36 @@ Detailed route ended with no marker after about 1 h 13 min at 8 threads, beside 
 routed-wire repair read setup +17.8 ps and hold -6.9 ps on the extracted wires, inserted 103 hold buffers
 (3,247 nets changed) and routed every signal net again.
 
+The final top
+-------------
+
+The swap stage found 186 swaps on this build's wires (150 in run R39): through the two AO21s, worst setup at
+SS went from +17.4 to +44.5 ps in the flow's timing and worst hold at FF from +19.4 to +15.0 ps; the paths
+from the voxel inputs had +64.6 ps before any swap. The final report read setup +44.5 ps and hold -0.4 ps
+(TNS -0.9 ps) at FF, 21,964 cells, 3,492.1 um2 of cell area and 2.43% spares (run R39: +46.0 and +5.2 ps,
+21,894 cells). The repair stage had aimed hold at +15 ps, and its own report after the full signal route
+read setup +17.4 ps and hold -8.2 ps (run R39's: +5.9 and +5.2 ps): the route after the repair moved hold
+by more than the target allows for (finding D11).
+
+Own checks on this A0
+---------------------
+
+The SLVT share passed (slice 3.2%, geometry 5.5%, top 2.1%). Flat timing failed on func setup at SS: worst
+slack -0.0 ps (negative by less than 0.05 ps) from ``m_feat_tready`` to ``m_feat_tdata[27]_reg/D`` in lane
+0, with the port's budget counted from the flat netlist's mean register arrival (747.7 ps) and the capture
+register clocked at 610.2 ps. The path is SLVT throughout: ``wire491`` (BUFx16f, 51.8 ps), the AO21
+``_17603_`` (74.4 ps), ``place888`` (BUFx10 with 63 loads, 33.8 ps) and an OAI21 at 83.8 ps behind that
+net's 59 ps slew. Func hold at FF passed (+1.9 ps), and shift setup and hold passed (+868.4 and +7.5 ps).
+The top's clock tree here has 77.2 ps of skew against run R39's 60.4 ps. The fix is a structural one for
+the next build (the ready net's fan-out to lane 0's 63 loads, or a setup margin for the routed repair that
+covers flat timing's later port reference), and it is not made in this record.
+
 Not yet measured
 ----------------
 
-When this record was written the run was routing the top again after its repair. The top's swap list,
-final stage and sign-off, the own checks, B1's slice sign-off, B1's top and its sign-off, the B1 layer
-check and the hand-off follow in the same run. The run takes longer than a working session, so B1's top
-sign-off cannot end within it; ``make signoff`` is then run again in the same clone and build, where every
-stage's stamp matches and only the sign-off runs, the checks and the hand-off run again.
+When this record was written the top's sign-off had passed every check up to the gate-level runs (slack,
+clocks, electrical, IR drop, LVS and bench among them) and was running DRC and mutants; the scan shift and
+the layout check were running, and B1's top was being routed. B1's slice gave SIGNOFF PASS with
+``--release`` (30 passed, the frozen and record items among them): setup +136.0 ps, hold +4.5 ps, as in run
+R38. Since flat timing failed, this ``make signoff`` cannot end in a pass, and it takes longer than a
+working session: B1's top sign-off cannot end within this one.
