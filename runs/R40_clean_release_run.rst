@@ -98,12 +98,23 @@ The top's clock tree here has 77.2 ps of skew against run R39's 60.4 ps. The fix
 the next build (the ready net's fan-out to lane 0's 63 loads, or a setup margin for the routed repair that
 covers flat timing's later port reference), and it is not made in this record.
 
+The top's sign-off and the other own checks
+------------------------------------------
+
+``signoff run signoff/opu_top.toml --release`` on this top gave ``SIGNOFF PASS opu_top: 31 passed`` (the
+lock, faults and record items among them): setup +23.4 ps at SS, hold +9.5 ps at FF, 3,430.1 um2 of cell
+area, 142,233 um of wire and 163.5 mW, each within 2% of run R39's record (slacks within 2% of the period).
+DRC ran on 185 of 924 windows. The scan shift passed all 8 chains, the four-state run passed its 3 runs,
+and the layout check passed every level (the top: outline 5.04:1, channels 2.0 um, spares 2.43%). The
+self-tests of the four-state run, the SLVT share, flat timing and the scan shift found their planted faults.
+
+So in this one ``make signoff``, every A0 level and B1's slice gave SIGNOFF PASS with ``--release``, and
+every own check passed except flat timing's func setup, which missed by less than 0.05 ps.
+
 Not yet measured
 ----------------
 
-When this record was written the top's sign-off had passed every check up to the gate-level runs (slack,
-clocks, electrical, IR drop, LVS and bench among them) and was running DRC and mutants; the scan shift and
-the layout check were running, and B1's top was being routed. B1's slice gave SIGNOFF PASS with
+When this record was written B1's top was being routed. B1's slice gave SIGNOFF PASS with
 ``--release`` (30 passed, the frozen and record items among them): setup +136.0 ps, hold +4.5 ps, as in run
 R38. Since flat timing failed, this ``make signoff`` cannot end in a pass, and it takes longer than a
 working session: B1's top sign-off cannot end within this one.

@@ -55,3 +55,4 @@ R40,opu_slice,sign-off --release in the clean make signoff (PASS),integrated,135
 R40,opu_top,detailed route before the repair,integrated,17.8,0.0,-6.9,0,0,,,,,R40_clean_release_run.rst
 R40,opu_slice_b1,sign-off --release in the clean make signoff (PASS),integrated,136.0,0.0,4.5,0,0,24025,3493.9,51.17,770,R40_clean_release_run.rst
 R40,opu_top,final report after 186 swaps (flat timing FAIL by -0.0 ps),integrated,44.5,0.0,-0.4,0,0,21964,3492.1,,,R40_clean_release_run.rst
+R40,opu_top,sign-off --release in the clean make signoff (PASS),integrated,23.4,0.0,9.5,0,0,21964,3492.1,,,R40_clean_release_run.rst

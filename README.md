@@ -18,7 +18,7 @@ What is closed: the partitions at their die goals (C5), geometry's clock-pin sle
 
 What is open, each with its figure in `signoff/pending`:
 
-* `make signoff` has not passed end to end from a clean checkout (C7). The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit e8b72d8 with `build` linked to an empty folder (run R40, started 23:59), gave **SIGNOFF PASS** with `--release` at both partitions (29 passed each, the lock and record items among them; geometry setup +27.5 ps, hold +1.3 ps; the slice +135.2 ps, +8.2 ps; their DEF and SPEF the same as the signed-off ones) and at B1's slice (30 passed; +136.0 ps, +4.5 ps). It rebuilt the top (the spare cells held out of mirroring and the swap list found on the build's own wires, D16): 186 swaps, final report setup +44.5 ps and hold -0.4 ps. Its own flat timing then **failed** func setup at SS by less than 0.05 ps (-0.0 ps, `m_feat_tready` to `m_feat_tdata[27]_reg` in lane 0, SLVT throughout, the capture register clocked 137 ps before the port's reference), so this run cannot pass; the top's sign-off had passed slack, clocks, IR drop, LVS and the bench and was still running when this README was written. The run also takes longer than a working session (partitions 2 h 25 min, the top about 3 h 35 min more), so B1's top sign-off cannot end within one. The figures in the table above stay those of runs R38 and R39, whose top is not the one that this run rebuilt. Next: the ready net's paths into lane 0 (or a setup margin for the routed repair that covers flat timing's later port reference) and a shorter or resumable release run.
+* `make signoff` has not passed end to end from a clean checkout (C7). The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit e8b72d8 with `build` linked to an empty folder (run R40, started 23:59), gave **SIGNOFF PASS** with `--release` at both partitions (29 passed each, the lock and record items among them; geometry setup +27.5 ps, hold +1.3 ps; the slice +135.2 ps, +8.2 ps; their DEF and SPEF the same as the signed-off ones) and at B1's slice (30 passed; +136.0 ps, +4.5 ps). It rebuilt the top (the spare cells held out of mirroring and the swap list found on the build's own wires, D16): 186 swaps, final report setup +44.5 ps and hold -0.4 ps. Its own flat timing then **failed** func setup at SS by less than 0.05 ps (-0.0 ps, `m_feat_tready` to `m_feat_tdata[27]_reg` in lane 0, SLVT throughout, the capture register clocked 137 ps before the port's reference), so this run cannot pass. The rebuilt top itself gave **SIGNOFF PASS** with `--release` (31 passed, the record item among them: setup +23.4 ps, hold +9.5 ps), and the scan shift, the four-state run, the SLVT share (top 2.1%) and the layout check passed; B1's top was still being routed when this README was written. The run also takes longer than a working session (partitions 2 h 25 min, the top about 3 h 35 min more), so B1's top sign-off cannot end within one. The figures in the table above stay those of runs R38 and R39, whose top is not the one that this run rebuilt. Next: the ready net's paths into lane 0 (or a setup margin for the routed repair that covers flat timing's later port reference) and a shorter or resumable release run.
 * The top's clock tree stage still does not repeat byte for byte (D16): in run R40 it mirrored one pad of the clock trunk that three test runs on the same placed database did not (7,366 against 7,365 cells). The flow no longer depends on a repeat, but a rebuilt top's figures differ slightly from run to run.
 
 Timing, power and drop figures rest on the SRAM macros' typical-only views and are estimates.
