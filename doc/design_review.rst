@@ -343,3 +343,8 @@ The clean build R35 and the repair run R36 were read from their run records, the
      - high
      - At the top the spare cells are held out of mirroring (``CTS_MIRROR_SPARES = 0``) and keep the orientation that legalisation gave them: three runs of the stage side by side then wrote the same database byte for byte, with 7,365 cells mirrored. The partitions keep mirroring their spares, which gave the same result in every build of them. The swap stage finds its list on each build's own routed wires (``flow/vt_swap_list.tcl``), so that no committed file names cells that the repairs made; on run R39's database it found the same 150 swaps as the list that it replaces. Not closed: in the clean ``make signoff`` of run R40 the changed stage, on the same placed database and with a log equal line for line up to the mirroring, mirrored 7,366 cells where the three test runs mirrored 7,365: one pad of the clock trunk (``clk_trunk_top_u_slice0_west_registers_pad6``, MY against R0), whose chain of equal pads gives another tie. Mirroring still breaks ties differently from run to run, so a rebuilt top is not the same byte for byte; the flow no longer depends on it (the swap list), and sign-off's record item holds a rebuilt top's figures within 2% of the recorded ones. A stage that repeats would need mirroring without ties, or none (mirroring shortens the top's wires by 1.7%).
      - The clean ``make signoff`` (run R40).
+   * - D17
+     - In the clean release run (run R40) the rebuilt top signed off (setup +23.4 ps), but flat timing missed func setup at SS by less than 0.05 ps from ``m_feat_tready`` to ``m_feat_tdata[27]_reg/D`` in lane 0. The path is SLVT after 186 swaps; ``place888`` (BUFx10) drives 63 loads at 59 ps of slew, and the OAI21 behind it takes 83.8 ps. Flat timing counts the port's budget from the flat netlist's mean register arrival (747.7 ps at SS), and the capture register is clocked at 610.2 ps; the top's clock skew was 77.2 ps against run R39's 60.4 ps, so the path's margin in flat timing moves with each rebuild of the tree (D16).
+     - medium
+     - None yet. To weigh: split the ready net's fan-out into lane 0's output data registers so that no stage drives 63 loads, or give the routed repair a setup margin on the ready input's paths that covers flat timing's later reference (about 45 ps here); either needs the top rebuilt.
+     - Flat timing at SS on the rebuilt top, and sign-off's slack check.
