@@ -114,6 +114,10 @@ CTS_TRUNK_REPEAT = 70
 CTS_TRUNK_Y = 2.7
 # Widest leaf cluster of the strips' trees, in um
 CTS_CLUSTER_DIAMETER = 40
+# A register further than this from its leaf buffer, in um, moves to the nearest leaf buffer of its clock.
+# The tree builder left 4 registers 55 to 96 um from theirs, beyond the widest cluster, and the furthest
+# set the top's worst clock-pin slew (finding D20)
+CTS_SINK_REACH = 45
 
 # routing
 ROUTE_ADJUSTMENT = 0.25

@@ -200,9 +200,16 @@ foreach net [$block getNets] {
     lappend leaves [list $net {*}[[$driver getInst] getLocation]]
   }
 }
+
+# The same for any other register of that clock whose leaf buffer stands more than CTS_SINK_REACH um away:
+# the tree builder hung u_credit_return.done_stage1[3]_reg on a leaf buffer 95 um west of it, whose clock
+# pin saw 58.0 ps of slew at TT in A0 and 65.3 ps in B1, after B1's route put new wires beside the leaf
+# (run R41)
+set reach [expr {round($::env(CTS_SINK_REACH) * [$block getDbUnitsPerMicron])}]
 set moved 0
+set far 0
 foreach inst [$block getInsts] {
-  if {![spare_flop $inst]} {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
   }
   set clock [$inst findITerm CLK]
@@ -213,22 +220,34 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
   set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+  if {![spare_flop $inst]} {
+    if {$distance <= $reach || [clock_root $net] ne $::env(SPARE_CLOCK)} {
+      continue
+    }
+  }
+  set own $distance
   set best {}
   foreach leaf $leaves {
     lassign $leaf leaf_net lx ly
-    set reach [expr {abs($x - $lx) + abs($y - $ly)}]
-    if {$reach < $distance} {
+    set gap [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$gap < $distance} {
       set best $leaf_net
-      set distance $reach
+      set distance $gap
     }
   }
   if {$best ne {}} {
+    if {![spare_flop $inst]} {
+      set dbu [$block getDbUnitsPerMicron]
+      puts [format "Register %s moved from %s (%.1f um away) to %s (%.1f um)" [$inst getName] [$net getName] \
+        [expr {double($own) / $dbu}] [$best getName] [expr {double($distance) / $dbu}]]
+      incr far
+    }
     $clock disconnect
     $clock connect $best
     incr moved
   }
 }
-puts "Spare flops moved to a nearer leaf buffer: $moved"
+puts "Registers moved to a nearer leaf buffer: $moved, of which $far beyond $::env(CTS_SINK_REACH) um from their own"
 
 # Arrivals at the slow corner, in ps, after the tree
 set ::clock_tree_built 1
