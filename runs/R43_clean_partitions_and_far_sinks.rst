@@ -1,0 +1,55 @@
+R43: a release run from an empty build folder, and the top's far clock sinks
+===========================================================================
+
+The build host was replaced, so no stage of an earlier run was left. ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=6`` started at 15:02 in a fresh clone of commit 2beb69c, with ``build`` linked to an empty
+folder, at the thread counts that the level settings pin.
+
+The partitions
+--------------
+
+============  ==========  ===============  ============================================================
+Level         Final       Detailed route   Verdict (``signoff run --release``)
+============  ==========  ===============  ============================================================
+opu_geometry  16:50       45 min           SIGNOFF PASS, 29 passed: setup +27.5 ps, hold +1.3 ps
+opu_slice     17:13       1 h 51 min       SIGNOFF PASS, 29 passed: setup +135.2 ps, hold +8.2 ps
+============  ==========  ===============  ============================================================
+
+Both gave the same figures as runs R40 and R41 (geometry: 23,825 placed cells, 4,195.37 um2 of cell area,
+clock-pin slew at most 28.5 ps; the slice: 22,620 cells, 3,452.92 um2, 33.2 ps), and each passed the lock and
+record items.
+
+The far clock sinks at the top
+------------------------------
+
+B1's top failed sign-off's clocks check in run R41 at ``u_credit_return.done_stage1[3]_reg/CLK`` (finding
+D20). On this run's placed top (``3_3_stitch.odb``) the clock tree step was run alone, with the trunk and the
+strips' trees of the clock tree stage and nothing after them, and the clock pins' slews were read at SS from
+placement estimates. The register's leaf net, ``clknet_3_5__leaf_clk_trunk_top_u_slice2_north_registers_clk``,
+is the one named in run R41, and the register stands 95.8 um east of its leaf buffer (a BUFx12f), while
+the net's eight other registers lie within 20.1 um of it. Its pin read 74.2 ps, the worst of the 5,614 clock pins. Three more
+registers stood 55 to 64 um from their leaf buffers: ``u_credit_return.done_stage2[2]_reg`` and the reset
+synchronizer's second stages ``u_reset.top_rst_stage2_reg`` and ``u_reset.u_core_sync.stage2_reg``.
+
+A smaller bound on the leaf clusters did not help: with ``CTS_CLUSTER_DIAMETER`` at 25 um instead of 40,
+the trees and every slew were the same, since these leaves come from the tree builder's own branching and not
+from its clustering.
+
+The clock tree stage now moves every register of the core clock that stands more than 45 um from its leaf
+buffer (``CTS_SINK_REACH``) to the nearest ungated leaf buffer of that clock, as it already did for the spare
+flops (finding D10). The step alone then gave:
+
+=====================================  ==========  ==========
+Placement estimate at SS               Before      After
+=====================================  ==========  ==========
+Registers moved (spares left out)      0           4
+Worst clock-pin slew                   74.2 ps     63.7 ps
+Clock pins above 60 ps                 6           2
+Clock pins above 50 ps                 163         130
+Trunk pads                             229         230
+=====================================  ==========  ==========
+
+After the move the worst pins are spare flops (``spare_south_26_0_6``), which run R41's A0 gave less slew
+than the failing register. The top was stopped in detailed route at 17:43, and the same build went on from
+its clock tree stage with the fix (commit 594bcc3). The partitions, their views and B1's slice were not
+rebuilt, since no input of theirs changed.
