@@ -6,20 +6,20 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-A0 gives **SIGNOFF PASS** with `--release` at every level in run R41, and every own check passes on its final netlists; B1's slice gives **SIGNOFF PASS** with `--release` in run R41, but B1's top, built from run R41's A0 top, gives **SIGNOFF FAIL** on one item class: the clock-pin slew at TT is 65.3 ps at one of 5,614 clock pins against the limit of 60 ps, listed in `signoff/pending`, so B1's top is not signed off. The block is not released, since no `make signoff` has yet run end to end from a clean checkout without a stop (see "What is open"). Run R41 is `make signoff SIGNOFF_FLAGS=--release` run again in the clone and build folder of run R40 (a clean clone of e8b72d8), after `git pull` to commit 7e775c2, so only the stages whose inputs changed ran again: the partitions' repair stages (their results and views came out the same) and the top from its repair stage on; B1's top was finished after commit 9a78058 (`runs/R41_ready_fanout_split.rst`). The figures below come from run R41 unless a row names another run.
+The build host was replaced, and run R43 rebuilt the design from an empty build folder with `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 2beb69c. Its partitions and B1's slice gave **SIGNOFF PASS** with `--release` and the same figures as run R41. The top was stopped in detailed route to take the fix of finding D20 (commit 594bcc3), and the same build went on from the top's clock tree stage (`runs/R43_clean_partitions_and_far_sinks.rst`). Until the rebuilt top is signed off, the top's figures below are run R41's, from the flow before that fix. The block is not signed off at B1's top and is not released (see "What is open").
 
 | Level | A0 | B1 |
 |---|---|---|
-| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, run R41; the same layout and figures as runs R35 and R40): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, run R41, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
-| `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
-| `opu_top` | **SIGNOFF PASS** with `--release` (31 passed, run R41, the lock, faults and record items among them, after 32 split buffers and 22 threshold-voltage swaps): setup +38.6 ps at SS, hold +9.1 ps at FF, clock-pin slew at most 58.0 ps, port skew at most 36.9 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | **SIGNOFF FAIL** with `--release` (30 passed, the frozen and record items among them; clocks failed, run R41): clock-pin slew 65.3 ps at TT at `u_credit_return.done_stage1[3]_reg/CLK` (A0: 58.0 ps), setup +26.5 ps at SS, hold +9.0 ps at FF, port skew at most 36.2 ps, IR drop 0.83%; only routing and via layers differ from A0. Run R39's B1 top, from an earlier A0, gave SIGNOFF PASS |
+| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, run R43 from an empty build folder; the same layout and figures as runs R35, R40 and R41): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, run R43, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
+| `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, run R43 from an empty build folder, as in run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
+| `opu_top` | run R41, before the fix of D20: **SIGNOFF PASS** with `--release` (31 passed, the lock, faults and record items among them, after 32 split buffers and 22 threshold-voltage swaps): setup +38.6 ps at SS, hold +9.1 ps at FF, clock-pin slew at most 58.0 ps, port skew at most 36.9 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass. Run R43's top, with the fix, is being built | run R41: **SIGNOFF FAIL** with `--release` (30 passed, the frozen and record items among them; clocks failed): clock-pin slew 65.3 ps at TT at `u_credit_return.done_stage1[3]_reg/CLK` (A0: 58.0 ps), setup +26.5 ps at SS, hold +9.0 ps at FF; only routing and via layers differ from A0 |
 
-What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R40: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), and the ready input's paths into lane 0 (D17): the top's repair stage now splits every net with more than 8 loads on a setup path under 60 ps behind one buffer per group (`flow/split_loads.tcl`), and flat timing's func setup went from -0.0 ps (run R40) to +14.9 ps. On A0's final netlists of run R41 every own check passes: flat timing (func setup +14.9 ps at SS, hold +1.9 ps at FF; shift setup +868.9 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.3%) and the layout check (the top: 59 of 59 spare squares, 2.43% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. The B1 layer check passes both levels on run R41's GDS (only routing and via layers differ) and its self-test passes, and `make handoff` wrote the 13 views of each revision from run R41's final tops. B1's top was finished by `make build-opu_top_b1` and signed off by the same `signoff run` command that `make signoff` gives, after its swap stage was mended (D19).
+What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R41: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17) and B1's swap stage (D19). On A0's final netlists of run R41 every own check passes: flat timing (func setup +14.9 ps at SS, hold +1.9 ps at FF; shift setup +868.9 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.3%) and the layout check (the top: 59 of 59 spare squares, 2.43% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. The B1 layer check passes both levels on run R41's GDS and its self-test passes, and `make handoff` wrote the 13 views of each revision from run R41's final tops.
 
 What is open:
 
-* B1's top: clock-pin slew 65.3 ps at TT against 60 ps at `u_credit_return.done_stage1[3]_reg/CLK`, 1 of 5,614 pins (run R41; the row in `signoff/pending`). A0's top has 58.0 ps at the same pin. B1's route keeps A0's clock wires but routes every signal net again, and the new wires beside that leaf load it (finding D20). The fix needs a route of B1's top, or more margin on that leaf in A0's clock tree.
-* No `make signoff` has run end to end from a clean checkout without a stop (C7). It takes longer than a working session: in run R40 the partitions took 2 h 25 min, the top 3 h 10 min more, and the sign-off runs and B1's top route about 3 h after that. Run R40 started it from a clean clone of e8b72d8 and failed flat timing by less than 0.05 ps (D17); run R41 carried the same clone and build on after the fix. A release run from a clean clone of 7e775c2, with `build` linked to an empty folder (run R42), started at 10:23 at the lowest priority beside run R41 and was held while run R41 needed the cores; it predates the mended B1 swap stage (D19) and is ended by the session's stop. make's stamps let the same command, after `git pull`, given again in the same clone, go on from the last finished stage, and every sign-off run is made again. Release 1.0 is not cut.
+* B1's top (finding D20): in run R41, clock-pin slew 65.3 ps at TT against 60 ps at `u_credit_return.done_stage1[3]_reg/CLK`, 1 of 5,614 pins (the row in `signoff/pending`). The tree builder had hung that register on a leaf buffer 95.8 um away, beyond the widest leaf cluster, and B1's full signal route put new wires beside that long leaf. The top's clock tree stage now moves every register more than 45 um from its leaf buffer to the nearest leaf of its clock (`CTS_SINK_REACH`): on run R43's placed top this moved 4 registers, and the worst clock-pin slew estimated at SS went from 74.2 to 63.7 ps. B1's top has not yet been built and signed off from an A0 with the fix.
+* No `make signoff` has run end to end from a clean checkout (C7). It takes longer than the build host stays up: in run R43 the partitions took 2 h 11 min and the top's stages up to its repair stage about 1 h 30 min more, and the repair stage, the sign-off runs, B1's top route and its sign-off take about 4 h after that. Runs R40 and R42 were ended before their B1 tops, and run R43's top was restarted from its clock tree stage for the D20 fix. Release 1.0 is not cut.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
 * The hold mending after the clock tree and global route repairs reads its margin in the wrong time unit and mends only pins below about 0 ps (D18, low); the routed repair and sign-off judge hold on the extracted wires.
 
