@@ -53,3 +53,10 @@ After the move the worst pins are spare flops (``spare_south_26_0_6``), which ru
 than the failing register. The top was stopped in detailed route at 17:43, and the same build went on from
 its clock tree stage with the fix (commit 594bcc3). The partitions, their views and B1's slice were not
 rebuilt, since no input of theirs changed.
+
+B1's slice
+----------
+
+B1's slice route ended at 19:24 with no marker, and ``signoff run signoff/opu_slice_b1.toml --release`` (the
+command that ``make signoff`` gives) passed 30 items, the frozen and record items among them: setup +136.0
+ps, hold +4.5 ps, as in run R41.

@@ -63,3 +63,6 @@ R41,opu_top,repair stage: 32 split buffers and 104 hold buffers then full route,
 R41,opu_top,final report after 22 swaps (flat timing PASS +14.9 ps),integrated,60.8,0.0,2.8,0,0,22002,3497.2,,,R41_ready_fanout_split.rst
 R41,opu_top,sign-off --release (PASS; every own check PASS),integrated,38.6,0.0,9.1,0,0,22002,3497.2,,,R41_ready_fanout_split.rst
 R41,opu_top_b1,sign-off --release (FAIL: clock-pin slew 65.3 ps at TT),integrated,26.5,0.0,9.0,0,0,22002,3497.2,,,R41_ready_fanout_split.rst
+R43,opu_geometry,sign-off --release from an empty build folder (PASS),integrated,27.5,0.0,1.3,0,0,26487,4273.0,50.52,1131,R43_clean_partitions_and_far_sinks.rst
+R43,opu_slice,sign-off --release from an empty build folder (PASS),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R43_clean_partitions_and_far_sinks.rst
+R43,opu_slice_b1,sign-off --release (PASS),integrated,136.0,0.0,4.5,0,0,24025,3493.9,51.17,770,R43_clean_partitions_and_far_sinks.rst
