@@ -57,6 +57,6 @@ rebuilt, since no input of theirs changed.
 B1's slice
 ----------
 
-B1's slice route ended at 19:24 with no marker, and ``signoff run signoff/opu_slice_b1.toml --release`` (the
+B1's slice route ended at 19:20 with no marker, and ``signoff run signoff/opu_slice_b1.toml --release`` (the
 command that ``make signoff`` gives) passed 30 items, the frozen and record items among them: setup +136.0
 ps, hold +4.5 ps, as in run R41.
