@@ -58,19 +58,18 @@ The routed top with the fix
 ---------------------------
 
 The top's clock tree stage moved the same 4 registers and inserted 1,318 hold buffers; global route ended
-with no overflow, and detailed route at 8 threads ended at 19:15 with no marker (about 1 h 15 min). On the
+with no overflow on any layer, and detailed route at 8 threads ended at 19:15 with no marker (about 1 h 15 min). On the
 routed wires that the repair stage extracted (``5_2_eco.spef``), an own OpenSTA session at TT, with the TT
 views of the kit and of the partitions, read the clock-pin slews (the same session on geometry's final
 database gives 28.5 ps, sign-off's figure):
 
-=====================================  ==================  ==================
-Clock-pin slew at TT                   Run R41, A0 final   Run R43, routed
-=====================================  ==================  ==================
-Worst pin                              58.0 ps (sign-off)  48.0 ps
-Pins above 45 ps                                           3
-Pins above 50 ps                                           0
-``u_credit_return.done_stage1[3]_reg``  58.0 ps             under 43.2 ps
-=====================================  ==================  ==================
+==========================================  ==================  ===============
+Clock-pin slew at TT                        Run R41, A0 final   Run R43, routed
+==========================================  ==================  ===============
+Worst pin                                   58.0 ps (sign-off)  48.0 ps
+Pins above 50 ps                            not read            0
+``u_credit_return.done_stage1[3]_reg/CLK``  58.0 ps             under 43.2 ps
+==========================================  ==================  ===============
 
 The worst pins are now spare flops at the south and north strips' east ends over ``u_slice3``
 (``spare_south_26_0_6``, 48.0 ps) and lane 0's input registers.
