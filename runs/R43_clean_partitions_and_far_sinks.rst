@@ -74,6 +74,13 @@ Pins above 50 ps                            not read            0
 The worst pins are now spare flops at the south and north strips' east ends over ``u_slice3``
 (``spare_south_26_0_6``, 48.0 ps) and lane 0's input registers.
 
+The top's repair stage split 7 nets with 34 buffers (setup +29.8 ps, hold -12.3 ps at FF before its repair),
+inserted 477 hold buffers (run R41: 104) and routed every signal net again in 1 h 23 min with no marker. The
+swap stage found 2 swaps. The flow's final report reads setup +32.0 ps at SS and hold -8.2 ps at FF (TNS -8.2
+ps), at ``m_feat_tready`` into ``u_output_merge.gen_lane[3].u_lane.ready_q_reg``, whose clock arrives 64.1 ps
+after the port's reference at FF (finding D11's path); 21,889 cells, 3,489.5 um2 of cell area, 2.44% spares,
+and 58 of 59 spare squares full. Sign-off of this top was started at 20:50.
+
 B1's slice
 ----------
 
