@@ -363,3 +363,8 @@ The clean build R35 and the repair run R36 were read from their run records, the
      - medium
      - The tree builder had hung the failing register on a leaf buffer 95.8 um to its west, beyond the widest leaf cluster (40 um), while the leaf's eight other registers lie within 20.1 um of it. After the trees are built, every register of the core clock more than 45 um from its leaf buffer (``CTS_SINK_REACH``) moves to the nearest ungated leaf buffer of that clock, as the spare flops already did (D10). On run R43's placed top this moved 4 registers (55 to 96 um from their leaf buffers, 22 to 40 um after), and the worst clock-pin slew estimated from placement at SS went from 74.2 to 63.7 ps. Listed in ``signoff/pending`` until B1's top built from such an A0 passes sign-off.
      - Sign-off's clocks check on B1's top.
+   * - D21
+     - The top rebuilt in run R43 misses hold at one endpoint in sign-off: -8.1 ps at SS, -4.1 ps at TT and -6.1 ps at FF from ``m_feat_tready`` to ``u_output_merge.gen_lane[3].u_lane.ready_q_reg/D`` (flat timing: -3.6 ps at FF). It is finding D11's path: the register is clocked 64.1 ps after the port's reference at FF. The routed repair started from -12.3 ps, inserted 477 hold buffers (run R41: 104) and aimed 15 ps above its start, and the full signal route after it left the path at -13.5 ps in the flow's timing. The repair gives up on that endpoint when run again on the routed top (RSZ-0064).
+     - medium
+     - None yet; listed in ``signoff/pending``. To try: a delay cell on the endpoint's data pin (``insert_buffer -load_pins``) where the repair gives up, after the full route, with only the changed nets routed again.
+     - Sign-off's slack check at the top and flat timing's hold at FF.

@@ -79,7 +79,29 @@ inserted 477 hold buffers (run R41: 104) and routed every signal net again in 1 
 swap stage found 2 swaps. The flow's final report reads setup +32.0 ps at SS and hold -8.2 ps at FF (TNS -8.2
 ps), at ``m_feat_tready`` into ``u_output_merge.gen_lane[3].u_lane.ready_q_reg``, whose clock arrives 64.1 ps
 after the port's reference at FF (finding D11's path); 21,889 cells, 3,489.5 um2 of cell area, 2.44% spares,
-and 58 of 59 spare squares full. Sign-off of this top was started at 20:50.
+and 58 of 59 spare squares full by the final report's count, which keys each cell by the die's 25 um grid (its
+short square, at the tie ``spare_west_0_1_tie``, has two inverters whose centres lie 0.09 um above that grid
+line; the layout check keys cells by each strip's own grid).
+
+The top's sign-off
+------------------
+
+``signoff run signoff/opu_top.toml --release`` (the command that ``make signoff`` gives), started at 20:50,
+failed the slack check on one endpoint at every corner and in both modes:
+
+=======================  ==============  ==============
+Sign-off at the top      Run R41         Run R43
+=======================  ==============  ==============
+Setup at SS              +38.6 ps        +30.8 ps
+Hold                     +9.1 ps (FF)    -8.1 ps (SS), -4.1 ps (TT), -6.1 ps (FF)
+Endpoints missing hold   0               1 of 11,576
+Clocks check             passed          passed
+=======================  ==============  ==============
+
+The endpoint is ``u_output_merge.gen_lane[3].u_lane.ready_q_reg/D`` from ``m_feat_tready``, finding D11's
+path, whose register is clocked 64.1 ps after the port's reference at FF (finding D21). Flat timing gives func
+setup +8.3 ps at SS and func hold -3.6 ps at FF on the same path; the four-state run passed its three runs.
+Both misses stand in ``signoff/pending``.
 
 B1's slice
 ----------
