@@ -366,5 +366,5 @@ The clean build R35 and the repair run R36 were read from their run records, the
    * - D21
      - The top rebuilt in run R43 misses hold at one endpoint in sign-off: -8.1 ps at SS, -4.1 ps at TT and -6.1 ps at FF from ``m_feat_tready`` to ``u_output_merge.gen_lane[3].u_lane.ready_q_reg/D`` (flat timing: -3.6 ps at FF). It is finding D11's path: the register is clocked 64.1 ps after the port's reference at FF. The routed repair started from -12.3 ps, inserted 477 hold buffers (run R41: 104) and aimed 15 ps above its start, and the full signal route after it left the path at -13.5 ps in the flow's timing. The repair gives up on that endpoint when run again on the routed top (RSZ-0064).
      - medium
-     - None yet; listed in ``signoff/pending``. To try: a delay cell on the endpoint's data pin (``insert_buffer -load_pins``) where the repair gives up, after the full route, with only the changed nets routed again.
+     - None yet; listed in ``signoff/pending``. Tried on run R43's top: a delay cell on the endpoint's data pin (``insert_buffer -load_pins``) after the full route, with only the 2 changed nets routed again among the top's own wires, left 187 markers after the first pass (as in D8). To weigh: the delay cell before the full route with a larger target on that endpoint, or the capture register moved earlier in the tree.
      - Sign-off's slack check at the top and flat timing's hold at FF.
