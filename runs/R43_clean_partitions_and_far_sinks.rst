@@ -111,7 +111,7 @@ stage's script ran again with only the changed nets routed (``ROUTE_ECO_REROUTE 
 and a hold target of 5 ps. It read setup +32.0 ps and hold -13.5 ps, found the one endpoint, and gave up on it
 (RSZ-0064), changing nothing. With a delay cell (``HB1xp67_ASAP7_75t_R``) put on the endpoint's data pin by
 ``insert_buffer -load_pins`` where the repair gives up, 2 nets changed, and detailed route among the top's own
-wires left 187 markers after its first pass, as in finding D8. That script change is not committed: the
+wires left 187 markers after its first pass, as in finding D8, and the run was stopped in its second pass. That script change is not committed: the
 delay cell has to come before the top's full route, or the capture register earlier in the tree.
 
 B1's slice
