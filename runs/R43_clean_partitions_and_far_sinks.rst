@@ -87,7 +87,7 @@ The top's sign-off
 ------------------
 
 ``signoff run signoff/opu_top.toml --release`` (the command that ``make signoff`` gives), started at 20:50,
-failed the slack check on one endpoint at every corner and in both modes:
+failed the slack check alone, on one endpoint at every corner and in both modes:
 
 =======================  ==============  ==============
 Sign-off at the top      Run R41         Run R43
@@ -95,8 +95,13 @@ Sign-off at the top      Run R41         Run R43
 Setup at SS              +38.6 ps        +30.8 ps
 Hold                     +9.1 ps (FF)    -8.1 ps (SS), -4.1 ps (TT), -6.1 ps (FF)
 Endpoints missing hold   0               1 of 11,576
-Clocks check             passed          passed
+Clock-pin slew at TT     58.0 ps         49.0 ps
+Port skew                36.9 ps         33.5 ps
+IR drop                  0.83%           0.83%
 =======================  ==============  ==============
+
+The run ended ``SIGNOFF FAIL opu_top (not signed off): 30 passed; failed: slack``: the clocks, DRC, LVS, lock,
+faults and record items passed (every recorded figure within 2% of ``runs/signoff.csv``).
 
 The endpoint is ``u_output_merge.gen_lane[3].u_lane.ready_q_reg/D`` from ``m_feat_tready``, finding D11's
 path, whose register is clocked 64.1 ps after the port's reference at FF (finding D21). Flat timing gives func

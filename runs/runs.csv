@@ -66,3 +66,4 @@ R41,opu_top_b1,sign-off --release (FAIL: clock-pin slew 65.3 ps at TT),integrate
 R43,opu_geometry,sign-off --release from an empty build folder (PASS),integrated,27.5,0.0,1.3,0,0,26487,4273.0,50.52,1131,R43_clean_partitions_and_far_sinks.rst
 R43,opu_slice,sign-off --release from an empty build folder (PASS),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R43_clean_partitions_and_far_sinks.rst
 R43,opu_slice_b1,sign-off --release (PASS),integrated,136.0,0.0,4.5,0,0,24025,3493.9,51.17,770,R43_clean_partitions_and_far_sinks.rst
+R43,opu_top,sign-off --release after the D20 fix (FAIL: hold at 1 endpoint),integrated,30.8,0.0,-8.1,0,0,21889,3489.5,,477,R43_clean_partitions_and_far_sinks.rst
