@@ -105,8 +105,11 @@ faults and record items passed (every recorded figure within 2% of ``runs/signof
 
 The endpoint is ``u_output_merge.gen_lane[3].u_lane.ready_q_reg/D`` from ``m_feat_tready``, finding D11's
 path, whose register is clocked 64.1 ps after the port's reference at FF (finding D21). Flat timing gives func
-setup +8.3 ps at SS and func hold -3.6 ps at FF on the same path; the four-state run passed its three runs.
-Both misses stand in ``signoff/pending``.
+setup +8.3 ps at SS and func hold -3.6 ps at FF on the same path. The four-state run passed its three runs,
+the SLVT share passed (slice 3.2%, geometry 5.5%, top 1.7%), and the layout check, run on the final top in a
+session of its own, passed every item (outline 5.04:1, channels 2.0 um, spares 2.44%, 59 of 59 spare squares
+by the strips' own grid). The scan shift through the 8 chains had not ended when this record was written, and
+B1's top was still in its route. Both misses stand in ``signoff/pending``.
 
 What was tried on the hold miss
 -------------------------------

@@ -12,7 +12,7 @@ The build host was replaced, and run R43 rebuilt the design from an empty build 
 |---|---|---|
 | `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, run R43 from an empty build folder; the same layout and figures as runs R35, R40 and R41): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, run R43, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
 | `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, run R43 from an empty build folder, as in run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
-| `opu_top` | run R41, before the fix of D20: **SIGNOFF PASS** with `--release` (31 passed, the lock, faults and record items among them, after 32 split buffers and 22 threshold-voltage swaps): setup +38.6 ps at SS, hold +9.1 ps at FF, clock-pin slew at most 58.0 ps, port skew at most 36.9 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass. Run R43's rebuilt top, with the fix: **SIGNOFF FAIL** with `--release` on the slack check alone (the clocks check passed): hold -8.1 ps at SS, -4.1 ps at TT and -6.1 ps at FF at one of 11,576 endpoints, `m_feat_tready` into lane 3's registered ready (finding D21, listed in `signoff/pending`), setup +30.8 ps at SS, clock-pin slew at most 49.0 ps (run R41: 58.0 ps), port skew at most 33.5 ps, IR drop 0.83%; DRC, LVS, faults and record pass | run R41: **SIGNOFF FAIL** with `--release` (30 passed, the frozen and record items among them; clocks failed): clock-pin slew 65.3 ps at TT at `u_credit_return.done_stage1[3]_reg/CLK` (A0: 58.0 ps), setup +26.5 ps at SS, hold +9.0 ps at FF; only routing and via layers differ from A0 |
+| `opu_top` | run R41, before the fix of D20: **SIGNOFF PASS** with `--release` (31 passed, the lock, faults and record items among them, after 32 split buffers and 22 threshold-voltage swaps): setup +38.6 ps at SS, hold +9.1 ps at FF, clock-pin slew at most 58.0 ps, port skew at most 36.9 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass. Run R43's rebuilt top, with the fix: **SIGNOFF FAIL** with `--release` on the slack check alone (the clocks check passed): hold -8.1 ps at SS, -4.1 ps at TT and -6.1 ps at FF at one of 11,576 endpoints, `m_feat_tready` into lane 3's registered ready (finding D21, listed in `signoff/pending`), setup +30.8 ps at SS, clock-pin slew at most 49.0 ps (run R41: 58.0 ps), port skew at most 33.5 ps, IR drop 0.83%; DRC, LVS, faults and record pass; of the own checks, flat timing fails on the same hold path (-3.6 ps at FF), and the four-state run, the SLVT share (top 1.7%) and the layout check pass | run R41: **SIGNOFF FAIL** with `--release` (30 passed, the frozen and record items among them; clocks failed): clock-pin slew 65.3 ps at TT at `u_credit_return.done_stage1[3]_reg/CLK` (A0: 58.0 ps), setup +26.5 ps at SS, hold +9.0 ps at FF; only routing and via layers differ from A0 |
 
 What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R41: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17) and B1's swap stage (D19). On A0's final netlists of run R41 every own check passes: flat timing (func setup +14.9 ps at SS, hold +1.9 ps at FF; shift setup +868.9 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.3%) and the layout check (the top: 59 of 59 spare squares, 2.43% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. The B1 layer check passes both levels on run R41's GDS and its self-test passes, and `make handoff` wrote the 13 views of each revision from run R41's final tops.
 
