@@ -108,8 +108,12 @@ path, whose register is clocked 64.1 ps after the port's reference at FF (findin
 setup +8.3 ps at SS and func hold -3.6 ps at FF on the same path. The four-state run passed its three runs,
 the SLVT share passed (slice 3.2%, geometry 5.5%, top 1.7%), and the layout check, run on the final top in a
 session of its own, passed every item (outline 5.04:1, channels 2.0 um, spares 2.44%, 59 of 59 spare squares
-by the strips' own grid). The scan shift through the 8 chains had not ended when this record was written, and
-B1's top was still in its route. Both misses stand in ``signoff/pending``.
+by the strips' own grid). The scan shift through the 8 chains had not ended when this record was written.
+
+B1's top, built from this A0, routed every signal net again with no marker (22:27). Its sign-off was not run.
+The same own OpenSTA session at TT on its final wires, with B1's slice views, read a worst clock-pin slew of
+52.6 ps (``spare_north_26_0_6/CLK``), one pin above 50 ps and none above 55 ps, against 65.3 ps in sign-off
+of run R41's B1 top. Both misses stand in ``signoff/pending``.
 
 What was tried on the hold miss
 -------------------------------

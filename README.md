@@ -19,7 +19,7 @@ What is closed: the partitions at their die goals (C5), geometry's clock-pin sle
 What is open:
 
 * A0's top (finding D21): run R43's rebuilt top misses hold by 8.1 ps at SS (6.1 ps at FF) at `u_output_merge.gen_lane[3].u_lane.ready_q_reg/D` from `m_feat_tready`, and flat timing by 3.6 ps at FF on the same path. The register is clocked 64.1 ps after the port's reference, and the full signal route after the routed repair moved the path below the repair's aim. The repair gives up on that endpoint (RSZ-0064), and a delay cell on its data pin with only the changed nets routed again left 187 router markers after one pass, so the next fix has to come before the top's full route.
-* B1's top (finding D20): in run R41, clock-pin slew 65.3 ps at TT against 60 ps at `u_credit_return.done_stage1[3]_reg/CLK`, 1 of 5,614 pins (the row in `signoff/pending`). The tree builder had hung that register on a leaf buffer 95.8 um away, beyond the widest leaf cluster, and B1's full signal route put new wires beside that long leaf. The top's clock tree stage now moves every register more than 45 um from its leaf buffer to the nearest leaf of its clock (`CTS_SINK_REACH`): on run R43's placed top this moved 4 registers, and the worst clock-pin slew estimated at SS went from 74.2 to 63.7 ps. B1's top has not yet been built and signed off from an A0 with the fix.
+* B1's top (finding D20): in run R41, clock-pin slew 65.3 ps at TT against 60 ps at `u_credit_return.done_stage1[3]_reg/CLK`, 1 of 5,614 pins (the row in `signoff/pending`). The tree builder had hung that register on a leaf buffer 95.8 um away, beyond the widest leaf cluster, and B1's full signal route put new wires beside that long leaf. The top's clock tree stage now moves every register more than 45 um from its leaf buffer to the nearest leaf of its clock (`CTS_SINK_REACH`): on run R43's placed top this moved 4 registers, and the worst clock-pin slew estimated at SS went from 74.2 to 63.7 ps. B1's top built from run R43's A0 routed with no marker, and an own OpenSTA session at TT on its final wires reads a worst clock-pin slew of 52.6 ps; its sign-off has not been run.
 * No `make signoff` has run end to end from a clean checkout (C7). It takes longer than the build host stays up: in run R43 the partitions took 2 h 11 min and the top's stages up to its repair stage about 1 h 30 min more, and the repair stage, the sign-off runs, B1's top route and its sign-off take about 4 h after that. Runs R40 and R42 were ended before their B1 tops, and run R43's top was restarted from its clock tree stage for the D20 fix. Release 1.0 is not cut.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
 * The hold mending after the clock tree and global route repairs reads its margin in the wrong time unit and mends only pins below about 0 ps (D18, low); the routed repair and sign-off judge hold on the extracted wires.
