@@ -141,6 +141,15 @@ ROUTE_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 # moves the ready input's paths by about 13 ps (run R37)
 ROUTE_ECO_HOLD_MARGIN = 0
 ROUTE_ECO_HOLD_TARGET = 15
+# An endpoint that the repair leaves under 10 ps, one that it gave up on, takes delay cells of its own at its
+# pin, up to 25 ps, where its setup slack exceeds 150 ps: the full route after the repair moved the ready
+# input's paths by up to 20 ps (finding D11). In the kit's tables an HB2xp67 driving 0.72 fF delays 37 to
+# 48 ps at FF and 67 to 100 ps at SS from 80 to 160 ps of input slew, the range of lane 3's registered ready
+# (132 ps at FF, run R43), against 24 to 36 ps at FF for an HB1xp67
+ROUTE_ECO_MEND_BELOW = 10
+ROUTE_ECO_MEND_TARGET = 25
+ROUTE_ECO_MEND_SETUP_PS = 150
+ROUTE_ECO_MEND_CELL = HB2xp67_ASAP7_75t_R
 # Nets that the repair routes again: those it changed, or all
 ROUTE_ECO_REROUTE = all
 # B1's route keeps A0's clock wires and routes every signal net again (all: keeps every A0 wire)

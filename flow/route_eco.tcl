@@ -90,6 +90,74 @@ if {$hold < $hold_margin} {
   set_dont_use $hold_cells
 }
 
+# The repair puts its delay cells at a net's driver and takes them back where the driver's load then breaks a
+# limit, so an endpoint at the far end of a long net can stay under the target: on the top's ready input,
+# lane 3's registered ready stood at -8.3 ps with 227 ps of setup slack, at 132 ps of slew behind a 40 ps
+# wire, through 800 iterations (RSZ-0064, run R43), while every other endpoint came within 1 ps of the target
+# (none between -8.3 and +14.1 ps). Where the level sets ROUTE_ECO_MEND_TARGET, each endpoint left under
+# ROUTE_ECO_MEND_BELOW whose setup slack exceeds ROUTE_ECO_MEND_SETUP_PS gets delay cells of its own, one a
+# round, each at the endpoint's pin, until it reaches ROUTE_ECO_MEND_TARGET. The cell is the level's
+# ROUTE_ECO_MEND_CELL. After a delay cell goes in, the net that it joins is timed on its placement estimate,
+# which reads slower than its extracted wires, so the rounds after the first count cells from that estimate;
+# the full route and its extraction give the endpoint's figure.
+proc mend_endpoints {below_ps target_ps setup_ps cell rounds} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set mended 0
+  set skipped {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set limit [expr {$round == 1 ? $below_ps : $target_ps}]
+    # The pins first, since a setup query drops the hold search's path ends
+    set ends [lmap path_end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 5000 \
+      -endpoint_path_count 1 -sort_by_slack] {$path_end pin}]
+    set pins {}
+    foreach pin $ends {
+      set name [get_full_name $pin]
+      # Ports and endpoints whose setup cannot take a delay cell keep their repair
+      if {[string first / $name] < 0 || $name in $skipped} {
+        continue
+      }
+      if {$round > 1 && $name ni [dict keys $::mended_pins]} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$setup < $setup_ps} {
+        puts [format "Mend: %s left at hold %.1f ps, setup %.1f ps under %s" $name $hold $setup $setup_ps]
+        lappend skipped $name
+        continue
+      }
+      lappend pins [list $pin $name $hold $setup]
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach entry $pins {
+      lassign $entry pin name hold setup
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set buffer mend_end_${mended}_
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name $buffer \
+        -net_name $buffer
+      dict set ::mended_pins $name $pin
+      puts [format "Mend round %d: %s at hold %.1f ps, setup %.1f ps: %s" $round $name $hold $setup $buffer]
+      incr mended
+    }
+  }
+  dict for {name pin} $::mended_pins {
+    puts [format "Mended: %s at hold %.1f ps, setup %.1f ps" $name [get_property $pin slack_min] \
+      [get_property $pin slack_max]]
+  }
+  puts "Mend: $mended delay cells on [dict size $::mended_pins] endpoints"
+}
+set mended_pins {}
+if {[info exists ::env(ROUTE_ECO_MEND_TARGET)] && $::env(ROUTE_ECO_MEND_TARGET) ne ""} {
+  set hold_cells [get_lib_cells */$::env(ROUTE_ECO_MEND_CELL)]
+  unset_dont_use $hold_cells
+  mend_endpoints $::env(ROUTE_ECO_MEND_BELOW) $::env(ROUTE_ECO_MEND_TARGET) $::env(ROUTE_ECO_MEND_SETUP_PS) \
+    $::env(ROUTE_ECO_MEND_CELL) 4
+  set_dont_use $hold_cells
+}
+
 # Legalize the changed cells, and count the nets whose pins changed or moved
 join_fences
 detailed_placement
