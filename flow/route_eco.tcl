@@ -134,10 +134,12 @@ proc mend_endpoints {below_ps target_ps setup_ps cell rounds} {
     foreach entry $pins {
       lassign $entry pin name hold setup
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      # Net and cell take names of their own: extraction renames a net that shares a cell's name, and its
+      # wires then match no net of this session
       set buffer mend_end_${mended}_
       set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name $buffer \
-        -net_name $buffer
+        -net_name mend_net_${mended}_
       dict set ::mended_pins $name $pin
       puts [format "Mend round %d: %s at hold %.1f ps, setup %.1f ps: %s" $round $name $hold $setup $buffer]
       incr mended
@@ -156,6 +158,19 @@ if {[info exists ::env(ROUTE_ECO_MEND_TARGET)] && $::env(ROUTE_ECO_MEND_TARGET) 
   mend_endpoints $::env(ROUTE_ECO_MEND_BELOW) $::env(ROUTE_ECO_MEND_TARGET) $::env(ROUTE_ECO_MEND_SETUP_PS) \
     $::env(ROUTE_ECO_MEND_CELL) 4
   set_dont_use $hold_cells
+  # The net that a delay cell joins is timed on its placement estimate from here, and on run R43's top that
+  # read lane 3's output data registers 40 ps short of setup through the ready net that the cell joined; the
+  # full route after the first try of these cells left them 16.5 ps short on the extracted wires. Setup is
+  # repaired again where it reads under the margin, keeping every buffer, so that the delay cells stay.
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts [format "After the delay cells: setup %.1f ps, hold %.1f ps" $setup \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal \
+      -max_iterations 200 -verbose
+    puts [format "Setup repaired again: setup %.1f ps, hold %.1f ps" \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  }
 }
 
 # Legalize the changed cells, and count the nets whose pins changed or moved
