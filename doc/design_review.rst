@@ -366,5 +366,5 @@ The clean build R35 and the repair run R36 were read from their run records, the
    * - D21
      - The top rebuilt in run R43 misses hold at one endpoint in sign-off: -8.1 ps at SS, -4.1 ps at TT and -6.1 ps at FF from ``m_feat_tready`` to ``u_output_merge.gen_lane[3].u_lane.ready_q_reg/D`` (flat timing: -3.6 ps at FF). It is finding D11's path: the register is clocked 64.1 ps after the port's reference at FF. The routed repair started from -12.3 ps, inserted 477 hold buffers (run R41: 104) and aimed 15 ps above its start, and the full signal route after it left the path at -13.5 ps in the flow's timing. The repair gives up on that endpoint when run again on the routed top (RSZ-0064).
      - medium
-     - None yet; listed in ``signoff/pending``. Tried on run R43's top: a delay cell on the endpoint's data pin (``insert_buffer -load_pins``) after the full route, with only the 2 changed nets routed again among the top's own wires, left 187 markers after the first pass (as in D8). To weigh: the delay cell before the full route with a larger target on that endpoint, or the capture register moved earlier in the tree.
+     - After its hold repair, the top's repair stage puts a delay cell (``HB2xp67_ASAP7_75t_R``) at the pin of each endpoint that the repair leaves under 10 ps and whose setup slack exceeds 150 ps, before the full signal route (``ROUTE_ECO_MEND_*``). The repair had given up on this endpoint because it places its cells at the driver of the 214 um ready net, and every other endpoint came within 1 ps of its target. Swapping the threshold voltage of the ready input's buffers, or moving the capture clock earlier, moved setup and hold together on a window of about 45 ps, so neither served. The delay cell changes the ready net, which the incremental global route then took on a slower route: the first build (run R44) left lane 3's output data registers 16.5 ps short of setup. So the stage now repairs setup again after the delay cells, keeping every buffer, and the swap stage takes lane 3's ready AO21 with lanes 0 and 1. Run R44's top: the flow's hold +7.4 ps at FF and setup +45.6 ps at SS, and lane 3's registered ready at hold +56.4 ps; flat timing func hold +1.9 ps, setup +22.8 ps.
      - Sign-off's slack check at the top and flat timing's hold at FF.

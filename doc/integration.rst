@@ -163,6 +163,6 @@ The first change lands in every slice and the second in the top, so ``opu_slice.
 Open items
 ----------
 
-The block is not released. In run R41 every A0 level and B1's slice pass sign-off with ``--release``, and the project's own checks pass on A0's final netlists, but B1's top fails sign-off's clocks check: one clock pin, ``u_credit_return.done_stage1[3]_reg/CLK``, sees 65.3 ps of slew at TT against the limit of 60 ps (A0: 58.0 ps at the same pin). Run R41 also went on from an earlier build after a fix, so one ``make signoff`` from a clean checkout has not yet rebuilt and passed every level. In run R43 the partitions and B1's slice were rebuilt from an empty build folder and passed again with the same figures, and the top, rebuilt with a fix for that clock pin, misses hold by 8.1 ps at SS at one endpoint, ``m_feat_tready`` into ``u_output_merge.gen_lane[3].u_lane.ready_q_reg``. Views that ``make handoff`` writes from a top that has not passed sign-off are not fit for a sign-off of your own. Until it does, the views that ``make handoff`` writes come from the best routed databases so far and can change. The README's Status section lists every open item with its figure and the run that measured it, and ``signoff/pending`` holds each miss. Check both before you rely on a figure from these views.
+The block is not released. In run R44 every A0 level and B1's slice pass sign-off with ``--release``, and the project's own checks pass on A0's final netlists. B1's top built from run R44's A0 has not yet been signed off; run R41's B1 top failed sign-off's clocks check at one clock pin, before the fix of finding D20. The figures come from one build folder whose top was restarted at its clock tree stage (run R43) and its repair stage (run R44), not from one ``make signoff`` from a clean checkout. Until that has run, the views that ``make handoff`` writes come from the best routed databases so far and can change. The README's Status section lists every open item with its figure and the run that measured it, and ``signoff/pending`` holds each miss. Check both before you rely on a figure from these views.
 
-No open item changes the interface. The clock-pin slew of B1's top lies inside the block, on one leaf of the top's clock tree in the north strip above ``u_slice2``. The tightest port paths are on ``m_feat_tready``: in run R41 flat timing gives func setup +14.9 ps at SS into lane 1, with port budgets counted from the mean arrival of every register of the flat netlist, partitions' included, and sign-off's worst setup at the top is +38.6 ps at SS in A0 and +26.5 ps in B1. Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.
+No open item changes the interface. The tightest port paths are on ``m_feat_tready``: in run R44 sign-off's worst hold at the top is +7.5 ps at FF, into ``m_feat_tuser[0]_reg``, and flat timing gives func setup +22.8 ps at SS and hold +1.9 ps at FF, with port budgets counted from the mean arrival of every register of the flat netlist, partitions' included. Sign-off's worst setup at the top is +41.5 ps at SS in A0. Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.

@@ -67,3 +67,9 @@ R43,opu_geometry,sign-off --release from an empty build folder (PASS),integrated
 R43,opu_slice,sign-off --release from an empty build folder (PASS),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R43_clean_partitions_and_far_sinks.rst
 R43,opu_slice_b1,sign-off --release (PASS),integrated,136.0,0.0,4.5,0,0,24025,3493.9,51.17,770,R43_clean_partitions_and_far_sinks.rst
 R43,opu_top,sign-off --release after the D20 fix (FAIL: hold at 1 endpoint),integrated,30.8,0.0,-8.1,0,0,21889,3489.5,,477,R43_clean_partitions_and_far_sinks.rst
+R44,opu_geometry,sign-off --release on R43's layout (PASS),integrated,27.5,0.0,1.3,0,0,26487,4273.0,50.52,1131,R44_delay_cells_for_lane3_ready.rst
+R44,opu_slice,sign-off --release on R43's layout (PASS),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R44_delay_cells_for_lane3_ready.rst
+R44,opu_slice_b1,sign-off --release on R43's layout (PASS),integrated,136.0,0.0,4.5,0,0,24025,3493.9,51.17,770,R44_delay_cells_for_lane3_ready.rst
+R44,opu_top,first repair stage with a delay cell: full route then stopped on its wires' names,integrated,-16.5,-219.7,7.1,0,0,,,,477,R44_delay_cells_for_lane3_ready.rst
+R44,opu_top,repair stage: delay cell then setup again (3 buffers) then full route,integrated,45.6,0.0,7.4,0,0,,,,477,R44_delay_cells_for_lane3_ready.rst
+R44,opu_top,sign-off --release (PASS; every own check PASS),integrated,41.5,0.0,7.5,0,0,21893,3489.8,,477,R44_delay_cells_for_lane3_ready.rst

@@ -2,25 +2,25 @@
 
 Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and perception SoC. It takes tiles of up to 512 occupied voxels on a 288-bit AXI4-Stream, sorts them by Morton code, and returns for every tile the pooled parents of four octree levels on a 256-bit feature stream and their occupancy tables on a 34-bit stream. It is built in ASAP7 at 1.0 GHz in three levels: `opu_slice` (hardened once, placed four times), `opu_geometry` (hardened) and `opu_top`, with 28 SRAM macros.
 
-![opu_top routed in run R41: four slices and geometry between the south, north and west strips](runs/opu_top_route.png)
+![opu_top routed in run R44: four slices and geometry between the south, north and west strips](runs/opu_top_route.png)
 
 ## Status
 
-The build host was replaced, and run R43 rebuilt the design from an empty build folder with `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 2beb69c. Its partitions and B1's slice gave **SIGNOFF PASS** with `--release` and the same figures as run R41. The top was stopped in detailed route to take the fix of finding D20 (commit 594bcc3), and the same build went on from the top's clock tree stage (`runs/R43_clean_partitions_and_far_sinks.rst`). The rebuilt top misses hold at one endpoint (finding D21), so the top's figures in the targets table below are still run R41's, from the flow before that fix. The block is not signed off at the top in either revision and is not released (see "What is open").
+Run R44 went on in run R43's build folder, which the host kept. The partitions and B1's slice gave **SIGNOFF PASS** with `--release` again on run R43's layouts, at commit 83d0e6e. The top went on from its repair stage with the fix of finding D21 (commits 767ebb3 and 324c543): a delay cell of its own on the one endpoint that the hold repair gave up on, then setup repaired again. Its sign-off and own checks are below (`runs/R44_delay_cells_for_lane3_ready.rst`). These figures come from one build folder that was restarted at the top's clock tree stage (run R43) and its repair stage (run R44), not from one `make signoff` from a clean checkout (C7). So the block is not released (see "What is open").
 
 | Level | A0 | B1 |
 |---|---|---|
-| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, run R43 from an empty build folder; the same layout and figures as runs R35, R40 and R41): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, run R43, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
-| `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, run R43 from an empty build folder, as in run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
-| `opu_top` | run R41, before the fix of D20: **SIGNOFF PASS** with `--release` (31 passed, the lock, faults and record items among them, after 32 split buffers and 22 threshold-voltage swaps): setup +38.6 ps at SS, hold +9.1 ps at FF, clock-pin slew at most 58.0 ps, port skew at most 36.9 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass. Run R43's rebuilt top, with the fix: **SIGNOFF FAIL** with `--release` on the slack check alone (the clocks check passed): hold -8.1 ps at SS, -4.1 ps at TT and -6.1 ps at FF at one of 11,576 endpoints, `m_feat_tready` into lane 3's registered ready (finding D21, listed in `signoff/pending`), setup +30.8 ps at SS, clock-pin slew at most 49.0 ps (run R41: 58.0 ps), port skew at most 33.5 ps, IR drop 0.83%; DRC, LVS, faults and record pass; of the own checks, flat timing fails on the same hold path (-3.6 ps at FF), and the four-state run, the SLVT share (top 1.7%) and the layout check pass | run R41: **SIGNOFF FAIL** with `--release` (30 passed, the frozen and record items among them; clocks failed): clock-pin slew 65.3 ps at TT at `u_credit_return.done_stage1[3]_reg/CLK` (A0: 58.0 ps), setup +26.5 ps at SS, hold +9.0 ps at FF; only routing and via layers differ from A0 |
+| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, runs R43 and R44; the same layout and figures as runs R35, R40 and R41): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, runs R43 and R44, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
+| `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, runs R43 and R44, as in run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
+| `opu_top` | **SIGNOFF PASS** with `--release` (31 passed, run R44, the lock, faults and record items among them): setup +41.5 ps at SS, hold +7.5 ps at FF (+10.6 ps at SS, +16.9 ps at TT), clock-pin slew at most 49.0 ps, port skew at most 33.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | B1's top from run R44's A0 has not been signed off yet (its build was running when this was written). Run R41's B1 top: **SIGNOFF FAIL** with `--release` on the clock-pin slew alone (65.3 ps at TT), before the fix of D20 |
 
-What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R41: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17) and B1's swap stage (D19). On A0's final netlists of run R41 every own check passes: flat timing (func setup +14.9 ps at SS, hold +1.9 ps at FF; shift setup +868.9 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.3%) and the layout check (the top: 59 of 59 spare squares, 2.43% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. The B1 layer check passes both levels on run R41's GDS and its self-test passes, and `make handoff` wrote the 13 views of each revision from run R41's final tops.
+What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R44: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17), B1's swap stage (D19) and the hold on lane 3's registered ready (D21). On A0's final netlists of run R44 every own check passes: flat timing (func setup +22.8 ps at SS, hold +1.9 ps at FF; shift setup +868.4 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check at every level (the top: 59 of 59 spare squares, 2.44% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. The B1 layer check and `make handoff` last ran on run R41's databases (the layer check passed both levels and its self-test passed; the hand-off wrote the 13 views of each revision); they run again on run R44's once B1's top is built.
 
 What is open:
 
-* A0's top (finding D21): run R43's rebuilt top misses hold by 8.1 ps at SS (6.1 ps at FF) at `u_output_merge.gen_lane[3].u_lane.ready_q_reg/D` from `m_feat_tready`, and flat timing by 3.6 ps at FF on the same path. The register is clocked 64.1 ps after the port's reference, and the full signal route after the routed repair moved the path below the repair's aim. The repair gives up on that endpoint (RSZ-0064), and a delay cell on its data pin with only the changed nets routed again left 187 router markers after one pass, so the next fix has to come before the top's full route.
-* B1's top (finding D20): in run R41, clock-pin slew 65.3 ps at TT against 60 ps at `u_credit_return.done_stage1[3]_reg/CLK`, 1 of 5,614 pins (the row in `signoff/pending`). The tree builder had hung that register on a leaf buffer 95.8 um away, beyond the widest leaf cluster, and B1's full signal route put new wires beside that long leaf. The top's clock tree stage now moves every register more than 45 um from its leaf buffer to the nearest leaf of its clock (`CTS_SINK_REACH`): on run R43's placed top this moved 4 registers, and the worst clock-pin slew estimated at SS went from 74.2 to 63.7 ps. B1's top built from run R43's A0 routed with no marker, and an own OpenSTA session at TT on its final wires reads a worst clock-pin slew of 52.6 ps; its sign-off has not been run.
-* No `make signoff` has run end to end from a clean checkout (C7). It takes longer than the build host stays up: in run R43 the partitions took 2 h 11 min and the top's stages up to its repair stage about 1 h 30 min more, and the repair stage, the sign-off runs, B1's top route and its sign-off take about 4 h after that. Runs R40 and R42 were ended before their B1 tops, and run R43's top was restarted from its clock tree stage for the D20 fix. Release 1.0 is not cut.
+* B1's top (finding D20): run R41's B1 top failed sign-off's clocks check (65.3 ps of clock-pin slew at TT against 60 ps, 1 of 5,614 pins). The top's clock tree stage now moves every register more than 45 um from its leaf buffer to the nearest leaf of its clock (`CTS_SINK_REACH`), and run R44's A0 top, built with it, passes with 49.0 ps. B1's top built from run R44's A0 has not been signed off, so `signoff/pending` is empty until it is.
+* No `make signoff` has run end to end from a clean checkout (C7). It takes longer than the build host stays up. In run R43 the partitions took 2 h 11 min and the top's stages up to its repair stage about 1 h 30 min more. The repair stage takes about 1 h 30 min (its full signal route 1 h 18 min in run R44), the sign-off runs about 40 min each, and B1's top route about 1 h 20 min. Runs R40 and R42 were ended before their B1 tops; run R43's top was restarted from its clock tree stage for the D20 fix, and run R44's from its repair stage for the D21 fix. Release 1.0 is not cut.
+* The repair stage's script is among every level's repair-stage inputs, and commits 767ebb3 and 324c543 changed it with code that only the top runs. Run R44 kept the partitions' routed stages (make's `-o partition-views`), so a clean `make signoff` would run their repair stages again. Their result is expected to be the same, but no run has shown it.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
 * The hold mending after the clock tree and global route repairs reads its margin in the wrong time unit and mends only pins below about 0 ps (D18, low); the routed repair and sign-off judge hold on the extracted wires.
 
@@ -28,20 +28,20 @@ Timing, power and drop figures rest on the SRAM macros' typical-only views and a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +135.2 ps, hold +8.2 ps (sign-off); B1 +136.0 ps, +4.5 ps | R41 (the layout of R35) |
-| Core clock, geometry | as above | setup +27.5 ps, hold +1.3 ps (sign-off) | R41 (the layout of R37) |
-| Core clock, top | as above | sign-off: setup +38.6 ps at SS, hold +9.1 ps at FF; B1 +26.5 ps, +9.0 ps (B1 misses the clock-pin slew, above) | R41 |
-| Flat timing | the same, across the levels | func: setup +14.9 ps at SS (`m_feat_tready` into lane 1), hold +1.9 ps at FF; shift: setup +868.9 ps, hold +7.5 ps | R41, `scripts/flat_timing` |
-| Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench, R41 |
-| Cells | about 120,000 placed in total | 24,025 a slice, 26,485 in geometry, taps included and fill left out (R35); 22,002 in the top (R41) | R35, R41 |
+| Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +135.2 ps, hold +8.2 ps (sign-off); B1 +136.0 ps, +4.5 ps | R44 (the layout of R35) |
+| Core clock, geometry | as above | setup +27.5 ps, hold +1.3 ps (sign-off) | R44 (the layout of R37) |
+| Core clock, top | as above | sign-off: setup +41.5 ps at SS, hold +7.5 ps at FF; B1 not yet signed off (run R41's B1: +26.5 ps, +9.0 ps, clock-pin slew missed) | R44 |
+| Flat timing | the same, across the levels | func: setup +22.8 ps at SS, hold +1.9 ps at FF; shift: setup +868.4 ps, hold +7.5 ps | R44, `scripts/flat_timing` |
+| Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench, R44 |
+| Cells | about 120,000 placed in total | 24,025 a slice, 26,485 in geometry, taps included and fill left out (R35); 21,893 in the top (R44) | R35, R44 |
 | Utilization | 53% slice, 52% geometry | slice 51.17%, geometry 50.52% | R37, `check_layout.tcl` |
-| Outline | about 5:1, channels at most 12 um, top within 85,500 um² | 655.8 x 130.1 um (85,343 um², 5.04:1), strips 11.88 um, channels 2.0 um | R41, `check_layout.tcl` |
-| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.23%, 22 of 22; geometry 2.48%, 35 of 35; top 2.43%, 59 of 59 | R37, R41, `check_layout.tcl` |
-| Routing | no marker | 0 at every level, B1's slice included; B1's top 0 | R41 |
-| Bench | every run passes | 15 of 15 items at geometry and the slice; 16 of 16 at the top | R41 |
+| Outline | about 5:1, channels at most 12 um, top within 85,500 um² | 655.8 x 130.1 um (85,343 um², 5.04:1), strips 11.88 um, channels 2.0 um | R44, `check_layout.tcl` |
+| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.23%, 22 of 22; geometry 2.48%, 35 of 35; top 2.44%, 59 of 59 | R44, `check_layout.tcl` |
+| Routing | no marker | 0 at every level, B1's slice included | R43, R44 |
+| Bench | every run passes | 15 of 15 items at geometry and the slice; 16 of 16 at the top | R44 |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | R37 |
-| Power | | slice 24.1 mW, geometry 59.0 mW, top 163.5 mW in all (estimates) | R41 |
-| IR drop | 1.0% at the top, 2.0% in a partition | top 0.83% VDD, 0.74% VSS; geometry 0.58% | R41, R37 (sign-off) |
+| Power | | slice 24.1 mW, geometry 59.0 mW, top 163.5 mW in all (estimates) | R44 |
+| IR drop | 1.0% at the top, 2.0% in a partition | top 0.83% VDD, 0.74% VSS; geometry 0.58% | R44, R37 (sign-off) |
 | B1 bench | every A0 run with B1's expectations, and the directed cases | 16 of 16 items | `make b1-test` |
 
 ![opu_geometry routed, run R37, with the level tables hanging from the north edge](runs/opu_geometry_route.png)
