@@ -36,8 +36,8 @@ In run R43, the top's hold repair stopped at -8.3 ps at FF on
 came within 1 ps of its 15 ps target: none lay between -8.3 and +14.1 ps. The endpoint had 227 ps of setup
 slack. It stands at the far end of a 110 um branch of the ready net ``net493``, 214 um from its driver
 (``max_length493``), at 132 ps of slew behind a 40 ps wire. The repair places its delay cells at a net's
-driver, where such a cell would drive the whole branch. Swapping the threshold voltage of the ready input's
-two buffers on run R43's final top gave hold -2.8 ps at best and setup +11.4 ps. Moving the clock of the
+driver, where such a cell would drive the whole branch. In own OpenSTA sessions on run R43's final top,
+swapping the threshold voltage of the ready input's two buffers gave hold -2.8 ps at best and setup +11.4 ps. Moving the clock of the
 registers above slice 3 earlier, with all 11 of their trunk pads in SLVT, gave hold -0.4 ps and setup
 +7.8 ps. Both fixes move setup and hold together on a window of about 45 ps, so neither was used.
 
@@ -52,8 +52,9 @@ to 160 ps of input slew in the kit's tables.
 
 First try (commit 767ebb3). The cell went onto the one endpoint. The full route then gave hold +7.1 ps and
 setup -16.5 ps (TNS -219.7 ps) on the extracted wires. The setup miss fell at lane 3's output data registers
-(``m_feat_tdata[193]`` to ``[251]``, 22 endpoints), through ``net493``: the incremental global route took
-that net, now changed, on a new route of 33.1 fF against 26.4 fF. The stage then stopped on its own log check.
+(``m_feat_tdata[193]`` to ``[251]``, 22 endpoints), through ``net493``, whose extracted load grew from 26.4
+fF (run R43) to 33.1 fF once the changed net was routed again. That figure comes from an own session that
+rebuilt the stage's netlist and read the stage's extracted wires. The stage then stopped on its own log check.
 The new net had the delay cell's name, so extraction renamed it (``mend_end_0_5345_net``), and the extracted
 wires named a net that the session did not have. make then deleted the routed database (``.DELETE_ON_ERROR``).
 
@@ -63,7 +64,7 @@ repairs setup again where it reads under the margin, keeping every buffer. That 
 and swapped 4 cells' threshold voltage, which left setup at +41.7 ps and hold at +14.1 ps in the
 estimate. ``rebuffer5348`` (a BUFx3) now drives the branch to the delay cell. The swap stage takes lane 3's
 ready AO21 (``_18068_/Y``) along with lanes 0 and 1. On the routed top, the paths through the three AO21s
-had at least 53.3 ps, so the stage swapped only the three AO21s (already SLVT).
+had at least 53.3 ps, so the list names only the three AO21s, in SLVT.
 
 =========================================  ===============  ===============
 The top's repair stage                      Run R43          Run R44
