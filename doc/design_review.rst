@@ -361,7 +361,7 @@ The clean build R35 and the repair run R36 were read from their run records, the
    * - D20
      - B1's top built from run R41's A0 top failed sign-off's clocks check: 65.3 ps of clock-pin slew at TT at ``u_credit_return.done_stage1[3]_reg/CLK``, 1 of 5,614 pins, against the limit of 60 ps. A0's top has 58.0 ps at the same pin, which is A0's worst, and run R39's B1 top had 58.6 ps. B1's route keeps A0's clock wires but routes every signal net again (D7), so the wires beside that leaf change and load it: the leaf net (``clknet_3_5__leaf_clk_trunk_top_u_slice2_north_registers_clk``, 10 clock pins) has 17.25 fF in B1's extracted wires against 16.37 fF in A0's, with 86 coupling entries against 84.
      - medium
-     - The tree builder had hung the failing register on a leaf buffer 95.8 um to its west, beyond the widest leaf cluster (40 um), while the leaf's eight other registers lie within 20.1 um of it. After the trees are built, every register of the core clock more than 45 um from its leaf buffer (``CTS_SINK_REACH``) moves to the nearest ungated leaf buffer of that clock, as the spare flops already did (D10). On run R43's placed top this moved 4 registers (55 to 96 um from their leaf buffers, 22 to 40 um after), and the worst clock-pin slew estimated from placement at SS went from 74.2 to 63.7 ps. Listed in ``signoff/pending`` until B1's top built from such an A0 passes sign-off.
+     - The tree builder had hung the failing register on a leaf buffer 95.8 um to its west, beyond the widest leaf cluster (40 um), while the leaf's eight other registers lie within 20.1 um of it. After the trees are built, every register of the core clock more than 45 um from its leaf buffer (``CTS_SINK_REACH``) moves to the nearest ungated leaf buffer of that clock, as the spare flops already did (D10). On run R43's placed top this moved 4 registers (55 to 96 um from their leaf buffers, 22 to 40 um after), and the worst clock-pin slew estimated from placement at SS went from 74.2 to 63.7 ps. B1's top built from run R44's A0, with this stage, passes sign-off's clocks check with at most 52.8 ps of clock-pin slew at TT (its sign-off fails only the record item, whose setup figure dates from run R39).
      - Sign-off's clocks check on B1's top.
    * - D21
      - The top rebuilt in run R43 misses hold at one endpoint in sign-off: -8.1 ps at SS, -4.1 ps at TT and -6.1 ps at FF from ``m_feat_tready`` to ``u_output_merge.gen_lane[3].u_lane.ready_q_reg/D`` (flat timing: -3.6 ps at FF). It is finding D11's path: the register is clocked 64.1 ps after the port's reference at FF. The routed repair started from -12.3 ps, inserted 477 hold buffers (run R41: 104) and aimed 15 ps above its start, and the full signal route after it left the path at -13.5 ps in the flow's timing. The repair gives up on that endpoint when run again on the routed top (RSZ-0064).

@@ -132,4 +132,27 @@ B1's top
 --------
 
 B1's top was built from this A0 with ``make -o partition-views -o b1-partitions LEVEL=opu_top b1-final``
-from 02:32. Its route had not ended when this record was written, and its sign-off has not been run.
+from 02:32. Its route (every signal net again, A0's clock wires kept) ended with no marker at 04:14, and
+``signoff run signoff/opu_top_b1.toml --release`` ran from 04:15 to 05:11:
+
+=======================  ==================  ==================
+B1's top                 Run R41             Run R44
+=======================  ==================  ==================
+Verdict                  FAIL (clocks)       FAIL (record)
+Setup at SS              +26.5 ps            +54.0 ps
+Hold                     +9.0 ps (FF)        +2.8 ps (SS), +4.0 ps (TT), +6.0 ps (FF)
+Clock-pin slew at TT     65.3 ps             52.8 ps
+Port skew                not read            35.2 ps
+Frozen                   pass                pass (placement, base layers, clock tree, pins, outline)
+=======================  ==================  ==================
+
+The run ended ``SIGNOFF FAIL opu_top_b1 (not signed off): 30 passed; failed: record``. The clocks check
+passed, so finding D20 is closed. The record item failed on setup alone: +54.0 ps against +26.4 ps, which
+``runs/signoff.csv`` holds from run R39's B1 top, beyond the item's 20 ps. A sign-off run of its own with
+``--record`` would write the new figures, and a ``--release`` run after it would judge against them. Neither
+ran in this run, and the miss stands in ``signoff/pending``. B1's hold is tightest at lane 0's registered
+ready, from ``m_feat_tready``.
+
+The B1 layer check (``make check-b1-layers``) passed both levels on this run's GDS, since only routing and
+via layers differ, and its self-test passed. ``make handoff`` wrote the 13 views of each revision from
+run R44's final tops.

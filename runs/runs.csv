@@ -73,3 +73,4 @@ R44,opu_slice_b1,sign-off --release on R43's layout (PASS),integrated,136.0,0.0,
 R44,opu_top,first repair stage with a delay cell: full route then stopped on its wires' names,integrated,-16.5,-219.7,7.1,0,0,,,,477,R44_delay_cells_for_lane3_ready.rst
 R44,opu_top,repair stage: delay cell then setup again (3 buffers) then full route,integrated,45.6,0.0,7.4,0,0,,,,477,R44_delay_cells_for_lane3_ready.rst
 R44,opu_top,sign-off --release (PASS; every own check PASS),integrated,41.5,0.0,7.5,0,0,21893,3489.8,,477,R44_delay_cells_for_lane3_ready.rst
+R44,opu_top_b1,sign-off --release (FAIL: record item alone; clocks pass at 52.8 ps),integrated,54.0,0.0,2.8,0,0,21893,3489.8,,477,R44_delay_cells_for_lane3_ready.rst

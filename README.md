@@ -12,13 +12,13 @@ Run R44 went on in run R43's build folder, which the host kept. The partitions a
 |---|---|---|
 | `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, runs R43 and R44; the same layout and figures as runs R35, R40 and R41): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, runs R43 and R44, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
 | `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, runs R43 and R44, as in run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
-| `opu_top` | **SIGNOFF PASS** with `--release` (31 passed, run R44, the lock, faults and record items among them): setup +41.5 ps at SS, hold +7.5 ps at FF (+10.6 ps at SS, +16.9 ps at TT), clock-pin slew at most 49.0 ps, port skew at most 33.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | B1's top from run R44's A0 has not been signed off yet (its build was running when this was written). Run R41's B1 top: **SIGNOFF FAIL** with `--release` on the clock-pin slew alone (65.3 ps at TT), before the fix of D20 |
+| `opu_top` | **SIGNOFF PASS** with `--release` (31 passed, run R44, the lock, faults and record items among them): setup +41.5 ps at SS, hold +7.5 ps at FF (+10.6 ps at SS, +16.9 ps at TT), clock-pin slew at most 49.0 ps, port skew at most 33.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | B1's top from run R44's A0: **SIGNOFF FAIL** with `--release` on the record item alone (30 passed, the frozen and clocks items among them): setup +54.0 ps at SS against +26.4 ps recorded from run R39's B1 top, beyond the item's 20 ps (listed in `signoff/pending`); hold +2.8 ps at SS (+4.0 ps at TT, +6.0 ps at FF), clock-pin slew at most 52.8 ps (run R41: 65.3 ps), port skew at most 35.2 ps, IR drop 0.83%; only routing and via layers differ from A0 |
 
-What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R44: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17), B1's swap stage (D19) and the hold on lane 3's registered ready (D21). On A0's final netlists of run R44 every own check passes: flat timing (func setup +22.8 ps at SS, hold +1.9 ps at FF; shift setup +868.4 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check at every level (the top: 59 of 59 spare squares, 2.44% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. The B1 layer check and `make handoff` last ran on run R41's databases (the layer check passed both levels and its self-test passed; the hand-off wrote the 13 views of each revision); they run again on run R44's once B1's top is built.
+What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R44: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17), B1's swap stage (D19), B1's clock-pin slew (D20) and the hold on lane 3's registered ready (D21). On A0's final netlists of run R44 every own check passes: flat timing (func setup +22.8 ps at SS, hold +1.9 ps at FF; shift setup +868.4 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check at every level (the top: 59 of 59 spare squares, 2.44% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. On run R44's GDS the B1 layer check passes both levels (only routing and via layers differ) and its self-test passes, and `make handoff` wrote the 13 views of each revision.
 
 What is open:
 
-* B1's top (finding D20): run R41's B1 top failed sign-off's clocks check (65.3 ps of clock-pin slew at TT against 60 ps, 1 of 5,614 pins). The top's clock tree stage now moves every register more than 45 um from its leaf buffer to the nearest leaf of its clock (`CTS_SINK_REACH`), and run R44's A0 top, built with it, passes with 49.0 ps. B1's top built from run R44's A0 has not been signed off, so `signoff/pending` is empty until it is.
+* B1's top (the record): run R44's B1 top fails only the record item of its `--release` sign-off, since its setup (+54.0 ps) lies 27.6 ps above the figure that `runs/signoff.csv` holds from run R39's B1 top (+26.4 ps). A sign-off run of its own with `--record` would write the new figures, and a `--release` run after it would judge against them; neither has run. Finding D20 is closed: the clocks check passes with 52.8 ps of clock-pin slew at TT (run R41: 65.3 ps).
 * No `make signoff` has run end to end from a clean checkout (C7). It takes longer than the build host stays up. In run R43 the partitions took 2 h 11 min and the top's stages up to its repair stage about 1 h 30 min more. The repair stage takes about 1 h 30 min (its full signal route 1 h 18 min in run R44), the sign-off runs about 40 min each, and B1's top route about 1 h 20 min. Runs R40 and R42 were ended before their B1 tops; run R43's top was restarted from its clock tree stage for the D20 fix, and run R44's from its repair stage for the D21 fix. Release 1.0 is not cut.
 * The repair stage's script is among every level's repair-stage inputs, and commits 767ebb3 and 324c543 changed it with code that only the top runs. Run R44 kept the partitions' routed stages (make's `-o partition-views`), so a clean `make signoff` would run their repair stages again. Their result is expected to be the same, but no run has shown it.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
@@ -30,14 +30,14 @@ Timing, power and drop figures rest on the SRAM macros' typical-only views and a
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +135.2 ps, hold +8.2 ps (sign-off); B1 +136.0 ps, +4.5 ps | R44 (the layout of R35) |
 | Core clock, geometry | as above | setup +27.5 ps, hold +1.3 ps (sign-off) | R44 (the layout of R37) |
-| Core clock, top | as above | sign-off: setup +41.5 ps at SS, hold +7.5 ps at FF; B1 not yet signed off (run R41's B1: +26.5 ps, +9.0 ps, clock-pin slew missed) | R44 |
+| Core clock, top | as above | sign-off: setup +41.5 ps at SS, hold +7.5 ps at FF; B1 +54.0 ps, +2.8 ps at SS (B1 fails only the record item, above) | R44 |
 | Flat timing | the same, across the levels | func: setup +22.8 ps at SS, hold +1.9 ps at FF; shift: setup +868.4 ps, hold +7.5 ps | R44, `scripts/flat_timing` |
 | Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench, R44 |
 | Cells | about 120,000 placed in total | 24,025 a slice, 26,485 in geometry, taps included and fill left out (R35); 21,893 in the top (R44) | R35, R44 |
 | Utilization | 53% slice, 52% geometry | slice 51.17%, geometry 50.52% | R37, `check_layout.tcl` |
 | Outline | about 5:1, channels at most 12 um, top within 85,500 um² | 655.8 x 130.1 um (85,343 um², 5.04:1), strips 11.88 um, channels 2.0 um | R44, `check_layout.tcl` |
 | Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.23%, 22 of 22; geometry 2.48%, 35 of 35; top 2.44%, 59 of 59 | R44, `check_layout.tcl` |
-| Routing | no marker | 0 at every level, B1's slice included | R43, R44 |
+| Routing | no marker | 0 at every level, B1's slice and top included | R43, R44 |
 | Bench | every run passes | 15 of 15 items at geometry and the slice; 16 of 16 at the top | R44 |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | R37 |
 | Power | | slice 24.1 mW, geometry 59.0 mW, top 163.5 mW in all (estimates) | R44 |
