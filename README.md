@@ -6,7 +6,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-Run R44 went on in run R43's build folder, which the host kept. The partitions and B1's slice gave **SIGNOFF PASS** with `--release` again on run R43's layouts, at commit 83d0e6e. The top went on from its repair stage with the fix of finding D21 (commits 767ebb3 and 324c543): a delay cell of its own on the one endpoint that the hold repair gave up on, then setup repaired again. The top was built at commit 324c543, and its sign-off runs, own checks and B1's top ran at commit 500e65a, which changes only `signoff/pending` (`runs/R44_delay_cells_for_lane3_ready.rst`). These figures come from one build folder that was restarted at the top's clock tree stage (run R43) and its repair stage (run R44), not from one `make signoff` from a clean checkout (C7). So the block is not released (see "What is open").
+Run R44 went on in run R43's build folder, which the host kept. The partitions and B1's slice gave **SIGNOFF PASS** with `--release` again on run R43's layouts, at commit 83d0e6e. The top went on from its repair stage with the fix of finding D21 (commits 767ebb3 and 324c543): a delay cell of its own on the one endpoint that the hold repair gave up on, then setup repaired again. The top, its own checks and B1's top were built at commit 324c543, and both tops' sign-off runs ran at commit 500e65a, which changes only `signoff/pending` (`runs/R44_delay_cells_for_lane3_ready.rst`). These figures come from one build folder that was restarted at the top's clock tree stage (run R43) and its repair stage (run R44), not from one `make signoff` from a clean checkout (C7). So the block is not released (see "What is open").
 
 | Level | A0 | B1 |
 |---|---|---|
