@@ -53,16 +53,16 @@ opu_top,synth_cells,13875
 opu_top,timed_endpoints,23898
 opu_top,wire_length_um,141930
 opu_top_b1,bench_tile_cycles,2297
-opu_top_b1,cell_area_um2,3424.71
+opu_top_b1,cell_area_um2,3427.8
 opu_top_b1,core_area_um2,84932.6
 opu_top_b1,die_area_um2,85342.7
 opu_top_b1,excepted_endpoints,458
 opu_top_b1,exceptions,18
-opu_top_b1,hold_slack_ns,0.007375
+opu_top_b1,hold_slack_ns,0.002806
 opu_top_b1,max_delays_ns,1
 opu_top_b1,period_ns,1
-opu_top_b1,power_mw,163.503
-opu_top_b1,setup_slack_ns,0.026411
+opu_top_b1,power_mw,163.498
+opu_top_b1,setup_slack_ns,0.054027
 opu_top_b1,synth_cells,13912
 opu_top_b1,timed_endpoints,23900
-opu_top_b1,wire_length_um,140169
+opu_top_b1,wire_length_um,139509
