@@ -163,6 +163,6 @@ The first change lands in every slice and the second in the top, so ``opu_slice.
 Open items
 ----------
 
-The block is not released. In run R44 every A0 level and B1's slice pass sign-off with ``--release``, and the project's own checks pass on A0's final netlists. B1's top built from run R44's A0 passes every sign-off item but the record: its setup (+54.0 ps at SS) lies 27.6 ps above the figure recorded from run R39's B1 top, and no run with ``--record`` has written the new figures. Its clocks check passes (clock-pin slew at most 52.8 ps at TT), and its hold is +2.8 ps at SS. The figures come from one build folder whose top was restarted at its clock tree stage (run R43) and its repair stage (run R44), not from one ``make signoff`` from a clean checkout. Until that has run, the views that ``make handoff`` writes come from the best routed databases so far and can change. The README's Status section lists every open item with its figure and the run that measured it, and ``signoff/pending`` holds each miss. Check both before you rely on a figure from these views.
+The block is not released. Every level of both revisions passes sign-off with ``--release``: A0's levels and B1's slice in run R44, B1's top in run R45, after a sign-off run with ``--record`` wrote its figures. The project's own checks pass on A0's final netlists (run R44). B1's top has setup +54.0 ps and hold +2.8 ps at SS, and clock-pin slew at most 52.8 ps at TT. The figures come from one build folder whose top was restarted at its clock tree stage (run R43) and its repair stage (run R44), not from one ``make signoff`` from a clean checkout. In the clean build of run R45, which is still running, the partitions came out the same as run R43's. Until the clean build has run to the end, the views that ``make handoff`` writes come from the best routed databases so far and can change. The README's Status section lists every open item with its figure and the run that measured it, and ``signoff/pending`` holds each miss. Check both before you rely on a figure from these views.
 
 No open item changes the interface. The tightest port paths are on ``m_feat_tready``: in run R44 sign-off's worst hold at the top is +7.5 ps at FF, into ``m_feat_tuser[0]_reg``, and flat timing gives func setup +22.8 ps at SS and hold +1.9 ps at FF, with port budgets counted from the mean arrival of every register of the flat netlist, partitions' included. Sign-off's worst setup at the top is +41.5 ps at SS in A0. Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.

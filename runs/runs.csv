@@ -74,3 +74,7 @@ R44,opu_top,first repair stage with a delay cell: full route then stopped on its
 R44,opu_top,repair stage: delay cell then setup again (3 buffers) then full route,integrated,45.6,0.0,7.4,0,0,,,,477,R44_delay_cells_for_lane3_ready.rst
 R44,opu_top,sign-off --release (PASS; every own check PASS),integrated,41.5,0.0,7.5,0,0,21893,3489.8,,477,R44_delay_cells_for_lane3_ready.rst
 R44,opu_top_b1,sign-off --release (FAIL: record item alone; clocks pass at 52.8 ps),integrated,54.0,0.0,2.8,0,0,21893,3489.8,,477,R44_delay_cells_for_lane3_ready.rst
+R45,opu_top_b1,sign-off --record on R44's layout (PASS; writes the record),integrated,54.0,0.0,2.8,0,0,21893,3489.8,,477,R45_b1_record_and_clean_build.rst
+R45,opu_top_b1,sign-off --release on R44's layout (PASS),integrated,54.0,0.0,2.8,0,0,21893,3489.8,,477,R45_b1_record_and_clean_build.rst
+R45,opu_geometry,clean make signoff: rebuilt from RTL; sign-off --release (PASS; same DEF as R43),integrated,27.5,0.0,1.3,0,0,26487,4273.0,50.52,1131,R45_b1_record_and_clean_build.rst
+R45,opu_slice,clean make signoff: rebuilt from RTL; sign-off --release (PASS; same DEF as R43),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R45_b1_record_and_clean_build.rst

@@ -1,0 +1,57 @@
+R45: B1 top's record, and a make signoff from a clean checkout
+==============================================================
+
+Run R45 has two parts. The first wrote B1's top figures to the record and signed off B1's top with
+``--release`` on run R44's layout. The second is one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, with ``build/`` linked to an empty folder. This record gives what each part has shown so far.
+
+B1's top: record and release
+----------------------------
+
+Both sign-off runs read run R44's build folder, in a clone of commit 4867ad6.
+
+1. ``signoff run signoff/opu_top_b1.toml --record -j 14``, run after B1's row was taken out of
+   ``signoff/pending``, gave ``SIGNOFF PASS opu_top_b1: 30 passed`` in 50 minutes and wrote B1's top
+   figures to ``runs/signoff.csv``. That file and the empty ``signoff/pending`` are commit 131cdba.
+2. ``signoff run signoff/opu_top_b1.toml --release -j 4``, at commit 131cdba, gave ``SIGNOFF PASS
+   opu_top_b1: 31 passed`` in 1 h 48 min. The record item passed, as did the frozen, clocks, slack, LVS,
+   DRC and level items.
+
+=====================================  ==========================
+B1's top, run R44's layout             ``--release`` (run R45)
+=====================================  ==========================
+Setup, func, SS                        +54.0 ps
+Hold, func, SS / TT / FF               +2.8 / +4.0 / +6.0 ps
+Clock-pin slew, worst                  52.8 ps
+Port skew, worst                       35.2 ps
+IR drop                                0.83%
+Router markers, DRC items              0, 0
+Cell area (top alone)                  3,427.8 um²
+Power (estimate)                       163.5 mW
+=====================================  ==========================
+
+With this, every level of both revisions has SIGNOFF PASS with ``--release``: A0's slice, geometry and top,
+B1's slice and B1's top (runs R44 and R45). These layouts still come from a build folder that was
+restarted at the top's clock tree stage (run R43) and its repair stage (run R44).
+
+The clean make signoff
+----------------------
+
+The command started at 06:04 in a fresh clone of commit 4867ad6, with ``build/`` linked to an empty
+folder. Stages ran at the thread counts that the level settings pin. At 07:00, before any sign-off run
+of the build had started, the clone was moved to commit 131cdba, which changes only ``runs/signoff.csv``
+and ``signoff/pending``. No build stage reads either file, so no stage's inputs changed.
+
+The partitions were built again from the RTL, with the repair-stage script of commits 767ebb3 and
+324c543, which runs R43 and R44 did not run on them. Both partitions came out the same as run R43's.
+Their final netlists have the same hashes, and their DEF and SPEF differ only in the date line:
+
+=============  ================  ==============================  =================================
+Level          Built             ``--release`` sign-off          Figures against the record
+=============  ================  ==============================  =================================
+opu_geometry   06:04 to 07:52    SIGNOFF PASS, 29 passed         equal: setup +27.5, hold +1.3 ps
+opu_slice      06:04 to 08:31    SIGNOFF PASS, 29 passed         equal: setup +135.2, hold +8.2 ps
+=============  ================  ==============================  =================================
+
+The slice's detailed route took 2 h 03 min, beside geometry's and later beside the B1 top's sign-off
+runs. Its repair stage found both margins met and changed no net. The top began at 08:31.

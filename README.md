@@ -6,21 +6,19 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-Run R44 went on in run R43's build folder, which the host kept. The partitions and B1's slice gave **SIGNOFF PASS** with `--release` again on run R43's layouts, at commit 83d0e6e. The top went on from its repair stage with the fix of finding D21 (commits 767ebb3 and 324c543): a delay cell of its own on the one endpoint that the hold repair gave up on, then setup repaired again. The top, its own checks and B1's top were built at commit 324c543, and both tops' sign-off runs ran at commit 500e65a, which changes only `signoff/pending` (`runs/R44_delay_cells_for_lane3_ready.rst`). These figures come from one build folder that was restarted at the top's clock tree stage (run R43) and its repair stage (run R44), not from one `make signoff` from a clean checkout (C7). So the block is not released (see "What is open").
+Every level of both revisions has **SIGNOFF PASS** with `--release` on the layouts of runs R43 and R44. Run R44 went on in run R43's build folder, which the host kept: the partitions and B1's slice passed again on run R43's layouts (commit 83d0e6e), and the top went on from its repair stage with the fix of finding D21 (commits 767ebb3 and 324c543), a delay cell of its own on the one endpoint that the hold repair gave up on, then setup repaired again. The top, its own checks and B1's top were built at commit 324c543, and A0's top was signed off at commit 500e65a. In run R45, a sign-off run with `--record` wrote B1's top figures (commit 131cdba), and B1's top then passed with `--release` at that commit (`runs/R44_delay_cells_for_lane3_ready.rst`, `runs/R45_b1_record_and_clean_build.rst`). These layouts come from one build folder that was restarted at the top's clock tree stage (run R43) and its repair stage (run R44). One `make signoff` from a clean checkout (C7) is running as the second part of run R45; its partitions came out the same as run R43's. So the block is not released (see "What is open").
 
 | Level | A0 | B1 |
 |---|---|---|
-| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, runs R43 and R44; the same layout and figures as runs R35, R40 and R41): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, runs R43 and R44, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
-| `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, runs R43 and R44, as in run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
-| `opu_top` | **SIGNOFF PASS** with `--release` (31 passed, run R44, the lock, faults and record items among them): setup +41.5 ps at SS, hold +7.5 ps at FF (+10.6 ps at SS, +16.9 ps at TT), clock-pin slew at most 49.0 ps, port skew at most 33.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | B1's top from run R44's A0: **SIGNOFF FAIL** with `--release` on the record item alone (30 passed, the frozen and clocks items among them): setup +54.0 ps at SS against +26.4 ps recorded from run R39's B1 top, beyond the item's 20 ps (listed in `signoff/pending`); hold +2.8 ps at SS (+4.0 ps at TT, +6.0 ps at FF), clock-pin slew at most 52.8 ps (run R41: 65.3 ps), port skew at most 35.2 ps, IR drop 0.83%; only routing and via layers differ from A0 |
+| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, runs R43, R44 and R45's clean build, which made the same layout; the same figures as runs R35, R40 and R41): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, runs R43 and R44, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
+| `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, runs R43, R44 and R45's clean build, which made the same layout; as in run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
+| `opu_top` | **SIGNOFF PASS** with `--release` (31 passed, run R44, the lock, faults and record items among them): setup +41.5 ps at SS, hold +7.5 ps at FF (+10.6 ps at SS, +16.9 ps at TT), clock-pin slew at most 49.0 ps, port skew at most 33.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | B1's top from run R44's A0: **SIGNOFF PASS** with `--release` (31 passed, run R45, the frozen, clocks and record items among them): setup +54.0 ps at SS, hold +2.8 ps at SS (+4.0 ps at TT, +6.0 ps at FF), clock-pin slew at most 52.8 ps (run R41: 65.3 ps), port skew at most 35.2 ps, IR drop 0.83%; only routing and via layers differ from A0 |
 
-What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R44: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17), B1's swap stage (D19), B1's clock-pin slew (D20) and the hold on lane 3's registered ready (D21). On A0's final netlists of run R44 every own check passes: flat timing (func setup +22.8 ps at SS, hold +1.9 ps at FF; shift setup +868.4 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check at every level (the top: 59 of 59 spare squares, 2.44% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. On run R44's GDS the B1 layer check passes both levels (only routing and via layers differ) and its self-test passes, and `make handoff` wrote the 13 views of each revision.
+What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R44: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17), B1's swap stage (D19), B1's clock-pin slew (D20), the hold on lane 3's registered ready (D21) and B1's top record (run R45). In run R45's clean build the partitions ran the changed repair-stage script and came out the same as run R43's: the same final netlists, DEF and SPEF but for the date line. On A0's final netlists of run R44 every own check passes: flat timing (func setup +22.8 ps at SS, hold +1.9 ps at FF; shift setup +868.4 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check at every level (the top: 59 of 59 spare squares, 2.44% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. On run R44's GDS the B1 layer check passes both levels (only routing and via layers differ) and its self-test passes, and `make handoff` wrote the 13 views of each revision.
 
 What is open:
 
-* B1's top (the record): run R44's B1 top fails only the record item of its `--release` sign-off, since its setup (+54.0 ps) lies 27.6 ps above the figure that `runs/signoff.csv` holds from run R39's B1 top (+26.4 ps). A sign-off run of its own with `--record` would write the new figures, and a `--release` run after it would judge against them; neither has run. Finding D20 is closed: the clocks check passes with 52.8 ps of clock-pin slew at TT (run R41: 65.3 ps).
-* No `make signoff` has run end to end from a clean checkout (C7). It takes longer than the build host stays up. In run R43 the partitions took 2 h 11 min and the top's stages up to its repair stage about 1 h 30 min more. The repair stage takes about 1 h 30 min (its full signal route 1 h 18 min in run R44), the sign-off runs about 40 min each, and B1's top route about 1 h 20 min. Runs R40 and R42 were ended before their B1 tops; run R43's top was restarted from its clock tree stage for the D20 fix, and run R44's from its repair stage for the D21 fix. Release 1.0 is not cut.
-* The repair stage's script is among every level's repair-stage inputs, and commits 767ebb3 and 324c543 changed it with code that only the top runs. Run R44 kept the partitions' routed stages (make's `-o partition-views`), so a clean `make signoff` would run their repair stages again. Their result is expected to be the same, but no run has shown it.
+* No `make signoff` has run end to end from a clean checkout (C7). It takes longer than the build host stays up: in run R45 the partitions took 2 h 27 min, the top's full signal routes take about 1 h 15 min each (detailed route, and again after the routed repair), B1's slice and top routes about 1 h 30 min to 2 h each, and a sign-off run at the top about 1 h to 1 h 50 min. Run R45's clean `make signoff` started at commit 4867ad6 and, given again in the same clone after a stop, goes on from its last finished stage. Release 1.0 is not cut.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
 * The hold mending after the clock tree and global route repairs reads its margin in the wrong time unit and mends only pins below about 0 ps (D18, low); the routed repair and sign-off judge hold on the extracted wires.
 
@@ -30,7 +28,7 @@ Timing, power and drop figures rest on the SRAM macros' typical-only views and a
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +135.2 ps, hold +8.2 ps (sign-off); B1 +136.0 ps, +4.5 ps | R44 (the layout of R35) |
 | Core clock, geometry | as above | setup +27.5 ps, hold +1.3 ps (sign-off) | R44 (the layout of R37) |
-| Core clock, top | as above | sign-off: setup +41.5 ps at SS, hold +7.5 ps at FF; B1 +54.0 ps, +2.8 ps at SS (B1 fails only the record item, above) | R44 |
+| Core clock, top | as above | sign-off: setup +41.5 ps at SS, hold +7.5 ps at FF; B1 +54.0 ps, +2.8 ps at SS | R44, R45 (B1) |
 | Flat timing | the same, across the levels | func: setup +22.8 ps at SS, hold +1.9 ps at FF; shift: setup +868.4 ps, hold +7.5 ps | R44, `scripts/flat_timing` |
 | Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench, R44 |
 | Cells | about 120,000 placed in total | 24,025 a slice, 26,485 in geometry, taps included and fill left out (R35); 21,893 in the top (R44) | R35, R44 |
