@@ -55,3 +55,29 @@ opu_slice      06:04 to 08:31    SIGNOFF PASS, 29 passed         equal: setup +1
 
 The slice's detailed route took 2 h 03 min, beside geometry's and later beside the B1 top's sign-off
 runs. Its repair stage found both margins met and changed no net. The top began at 08:31.
+
+The top's stages ran from 08:31 to 11:14. Its clock tree stage mirrored 7,376 cells, against run R44's
+7,375, with every other line of its log the same (finding D16), so the top differs slightly from run
+R44's from that stage on. B1's slice, built from the clean slice, has the same final netlist, DEF and SPEF
+as run R43's, and passed sign-off with ``--release`` (30 passed).
+
+=========================================  ===============  ===============
+The top, flow figures                       Run R44          Run R45 (clean)
+=========================================  ===============  ===============
+Mirrored cells in the clock tree stage      7,375            7,376
+Setup at SS after detailed route            +15.1 ps         +15.2 ps
+Hold at FF after detailed route             -12.3 ps         -13.1 ps
+Split buffers                               34               34
+Hold buffers                                477              361
+Delay cells on endpoints of their own       1                1
+Setup repair after them                     3 buffers        3 buffers
+Detailed route / full signal route          1 h 11 / 1 h 18  1 h 03 / 1 h 05
+Setup at SS, final (flow)                   +45.6 ps         +44.7 ps
+Hold at FF, final (flow)                    +7.4 ps          +8.7 ps
+Cells, cell area                            21,893, 3,489.8  21,883, 3,489.1
+Spare squares in the flow's report          59 of 59         58 of 59
+Router markers                              0                0
+=========================================  ===============  ===============
+
+The flow's report counts 58 of 59 spare squares on the clean top. The layout check, which judges the
+spares, runs among the own checks of this build and has not reported yet.
