@@ -75,9 +75,10 @@ Detailed route / full signal route          1 h 11 / 1 h 18  1 h 03 / 1 h 05
 Setup at SS, final (flow)                   +45.6 ps         +44.7 ps
 Hold at FF, final (flow)                    +7.4 ps          +8.7 ps
 Cells, cell area                            21,893, 3,489.8  21,883, 3,489.1
-Spare squares in the flow's report          59 of 59         58 of 59
+Spare squares in the flow's report          58 of 59         58 of 59
 Router markers                              0                0
 =========================================  ===============  ===============
 
-The flow's report counts 58 of 59 spare squares on the clean top. The layout check, which judges the
-spares, runs among the own checks of this build and has not reported yet.
+The flow's report counts 58 of 59 spare squares on both tops. On run R44's top, the layout check, which
+judges the spares, counted 59 of 59. On the clean top it runs among the own checks of this build and has
+not reported yet.
