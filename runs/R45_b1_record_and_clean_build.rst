@@ -82,3 +82,29 @@ Router markers                              0                0
 The flow's report counts 58 of 59 spare squares on both tops. On run R44's top, the layout check, which
 judges the spares, counted 59 of 59. On the clean top it runs among the own checks of this build and has
 not reported yet.
+
+The end of the clean make signoff
+---------------------------------
+
+The command ended with exit status 0 at 14:19, 8 h 15 min after it started, with nothing in
+``build/signoff/failed``. Every sign-off run was made with ``--release``:
+
+=============  ==========================================================================
+Level          Clean ``make signoff`` (run R45)
+=============  ==========================================================================
+opu_slice      SIGNOFF PASS, 29 passed: setup +135.2 ps, hold +8.2 ps
+opu_geometry   SIGNOFF PASS, 29 passed: setup +27.5 ps, hold +1.3 ps
+opu_top        SIGNOFF PASS: setup +41.7 ps at SS, hold +9.0 ps at FF, clock-pin slew 49.0 ps,
+               port skew 34.7 ps, IR drop 0.83%
+opu_slice_b1   SIGNOFF PASS, 30 passed: setup +136.0 ps, hold +4.5 ps
+opu_top_b1     SIGNOFF PASS: setup +54.0 ps at SS, hold +4.5 ps, clock-pin slew 52.1 ps,
+               port skew 35.3 ps, IR drop 0.83%
+=============  ==========================================================================
+
+The own checks on the clean A0 passed: four-state (3 runs), SLVT share (3 inputs), flat timing (func
+setup +23.2 ps at SS, hold +1.9 ps at FF; shift setup +868.2 ps, hold +7.5 ps), scan shift through 8
+chains, and the layout check at every level (the top: 59 of 59 spare squares, 2.44% spares). The self-tests
+ran in the same command, and make went on past them with exit status 0. The B1 layer check with its
+self-test and ``make handoff`` for both revisions also ran in it. The figures in this table were read
+from each sign-off run's ``report.json`` after the command ended. Timing, power and drop figures rest on
+the SRAM macros' typical-only views and are estimates.

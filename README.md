@@ -6,7 +6,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-Every level of both revisions has **SIGNOFF PASS** with `--release` on the layouts of runs R43 and R44. Run R44 went on in run R43's build folder, which the host kept: the partitions and B1's slice passed again on run R43's layouts (commit 83d0e6e), and the top went on from its repair stage with the fix of finding D21 (commits 767ebb3 and 324c543), a delay cell of its own on the one endpoint that the hold repair gave up on, then setup repaired again. The top, its own checks and B1's top were built at commit 324c543, and A0's top was signed off at commit 500e65a. In run R45, a sign-off run with `--record` wrote B1's top figures (commit 131cdba), and B1's top then passed with `--release` at that commit (`runs/R44_delay_cells_for_lane3_ready.rst`, `runs/R45_b1_record_and_clean_build.rst`). These layouts come from one build folder that was restarted at the top's clock tree stage (run R43) and its repair stage (run R44). One `make signoff` from a clean checkout (C7) is running as the second part of run R45; its partitions came out the same as run R43's. So the block is not released (see "What is open").
+One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run R45, started at commit 4867ad6; the clone moved at 07:00, before any sign-off run, to commit 131cdba, which changes only `runs/signoff.csv` and `signoff/pending`) ended with exit status 0 after 8 h 15 min: **SIGNOFF PASS** with `--release` at opu_slice, opu_geometry and opu_top in A0, and at opu_slice and opu_top in B1. Every own check passed on its netlists, and the B1 layer check and `make handoff` ran in the same command (`runs/R45_b1_record_and_clean_build.rst`). Clean A0 top: setup +41.7 ps at SS, hold +9.0 ps at FF; clean B1 top: setup +54.0 ps, hold +4.5 ps; flat timing func setup +23.2 ps, hold +1.9 ps. The table below still gives the figures of runs R44 and R45's first part. Release 1.0 is not cut: no commit names these figures as the release yet.
 
 | Level | A0 | B1 |
 |---|---|---|
@@ -18,7 +18,7 @@ What is closed: the partitions at their die goals (C5), geometry's clock-pin sle
 
 What is open:
 
-* No `make signoff` has run end to end from a clean checkout (C7). It takes longer than the build host stays up: in run R45 the partitions took 2 h 27 min, the top's full signal routes take about 1 h 15 min each (detailed route, and again after the routed repair), B1's slice and top routes about 1 h 30 min to 2 h each, and a sign-off run at the top about 1 h to 1 h 50 min. Run R45's clean `make signoff` started at commit 4867ad6 and, given again in the same clone after a stop, goes on from its last finished stage. Release 1.0 is not cut.
+* Release 1.0 is not cut. The clean `make signoff` of run R45 passed (above), but the README's table has not yet been moved to its figures, and no release commit names them.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
 * The hold mending after the clock tree and global route repairs reads its margin in the wrong time unit and mends only pins below about 0 ps (D18, low); the routed repair and sign-off judge hold on the extracted wires.
 
