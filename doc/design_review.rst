@@ -40,7 +40,7 @@ Review of the architecture plan
    * - R5
      - The duplicate rule and the run-end rule disagreed. For sorted keys (0x00, index 3), (0x00, index 7) and 0x08, slices that skip the dropped key lose its run end, two level-1 parents merge and the two streams no longer pair. Applying the run end to every key instead adds an empty parent with no children.
      - medium
-     - A key is dropped when its code equals that of the key before it. Every key, dropped or not, ends runs by comparison with the next key, and a slice closes those runs without adding a dropped key as a child.
+     - A key is dropped when its code equals that of the key before it. Every key, dropped or not, ends runs by comparison with the next key. The segmenter sends one command for each code, from the last key of that code, with the kept key's index and the last key's run ends, so a slice adds the kept key once and closes every run.
      - Testbench cases with a duplicate at a run end, a duplicate as the last key of a tile, a tile of two equal codes and a tile of one code throughout.
    * - R6
      - ``m_geo`` of a tile starts only after its segmenter ends, and that needs most of the tile's parents accepted on ``m_feat``. A sink that accepts a parent only together with its table entry deadlocks on any tile with more than a few tens of parents.

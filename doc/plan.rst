@@ -38,11 +38,11 @@ After pass 3, key buffer A is free and geometry returns a load credit to the inp
 
 The scatter unit reads, increments and writes back one bucket pointer per key. The pointer path is split into a table read stage from a registered digit and an increment stage with a one-deep same-bucket bypass, so the loop that closes in one cycle is a 9-bit increment and a 2:1 select. Pointers and counters count modulo 512, which is exact, because a bucket that holds all 512 keys leaves every other bucket empty. The histogram counters use the same structure.
 
-The segmenter compares key i with keys i-1 and i+1 in sorted order. Key i is dropped when its code equals that of key i-1. Key i, dropped or not, ends a run at level L when ``code >> 3L`` differs for key i+1 or when key i is the last key of the tile. For each parent the segmenter writes the occupancy byte, the first-child pointer and the parent code into that level's table, and for each key it pushes one command into the command queue: the arrival index, the gather buffer, the run-end bits of every level, the drop flag, the tile end and the tile's POOL_MODE bits. The queue holds 256 commands, so the segmenter releases B within its window even when the slices are held up by dense parent runs. After the tile, the drain unit sends the level tables on ``m_geo``, level 1 first. The segmenter of the next tile starts only after the drain has read the last table entry, so no table entry is overwritten before it is sent.
+The segmenter compares key i with keys i-1 and i+1 in sorted order. Key i is dropped when its code equals that of key i-1, so the earliest arrival of each code is kept. Key i, dropped or not, ends a run at level L when ``code >> 3L`` differs for key i+1 or when key i is the last key of the tile. For each parent the segmenter writes the occupancy byte, the first-child pointer and the parent code into that level's table. For each distinct code it pushes one command into the command queue, from the last key of the code: the arrival index of the kept key, the gather buffer, the run-end bits of every level, the tile end and the tile's POOL_MODE bits. Every key reserves a queue entry when it is read, and a key that pushes no command returns its entry at the segment stage, so duplicates take no room in the queue. The queue holds 256 commands, so the segmenter releases B within its window even when the slices are held up by dense parent runs. After the tile, the drain unit sends the level tables on ``m_geo``, level 1 first. The segmenter of the next tile starts only after the drain has read the last table entry, so no table entry is overwritten before it is sent.
 
 The first command of a tile leaves the command queue only after every slice has sent the last parent of the previous tile. The level merge therefore never holds parents of two tiles, and ``m_feat_tlast`` separates tiles exactly.
 
-Each slice reads its gather buffer at the arrival index and feeds a cascade of streaming reducers, one stage per level with eight channel lanes. A lane keeps the running maximum and the 11-bit signed sum of at most eight children. A dropped key adds no child but still closes the runs that its command ends. At a run end the lane emits the maximum or the rounded mean, chosen per level by the tile's POOL_MODE bit. The result of level L is a child of level L+1.
+Each slice reads its gather buffer at the arrival index and feeds a cascade of streaming reducers, one stage per level with eight channel lanes. A lane keeps the running maximum and the 11-bit signed sum of at most eight children. Every command adds its voxel as a level-1 child and then closes the runs that its run-end bits mark. At a run end the lane emits the maximum or the rounded mean, chosen per level by the tile's POOL_MODE bit. The result of level L is a child of level L+1.
 
 The multiply, round and sign path of the mean is shared by the four levels, one unit per channel, because a private unit in every level lane would nearly double the slice. Level L closes its runs 4(L-1) cycles after level 1 in the cascade, so a command books the cycles in which each level that it closes will use the shared unit, and it is issued only when all of them are free. Only one level closes in any cycle, and the booking costs a few cycles on the densest tiles. Each level has a result queue of 8 entries, and the level merge sends one parent per cycle, taking the lowest level that has a result ready. All four slices receive the same commands through pipelines of equal depth and the same parent credits, so they run in lockstep and send their parents in the same order.
 
@@ -82,10 +82,10 @@ Signal                 Width      Description
 =====================  =========  ===============================================================
 ``load_credit``        1 (out)    Pulse when key buffer A is free for one more tile. The input stage leaves reset holding one credit.
 ``cmd_valid``          1 (out)    One command
-``cmd_index``          9 (out)    Arrival index of the key
+``cmd_index``          9 (out)    Arrival index of the kept key of one code
 ``cmd_buffer``         1 (out)    Gather buffer
 ``cmd_run_end``        LEVELS     Bit L-1: the key ends a run at level L
-``cmd_drop``           1 (out)    Duplicate key, adds no child
+``cmd_drop``           1 (out)    Always 0, since every command carries a kept key
 ``cmd_tile_end``       1 (out)    Last key of the tile
 ``cmd_mean``           LEVELS     POOL_MODE of the tile
 ``cmd_credit``         1 (in)     Pulse when every slice has freed one command slot. Geometry leaves reset holding CMD_CREDITS credits.
@@ -170,7 +170,9 @@ The tile has 586 parents, fewer than 700, but its last 256 keys close 548 of the
 
 The command queue in geometry takes up the difference. While the segmenter writes the last 256 commands at one a cycle, the slices take about 256 x 256 / 548 = 120 of them, so about 136 are waiting when the segmenter ends, within the queue's reach, and B is released after about 520 cycles.
 
-That tile is not the worst. When the parents crowd into the first part of the tile, the slices fall behind from the start. The reference model's budget search found a tile of 698 parents whose first 198 keys are each alone at level 3, spread over 57 level-4 parents, followed by 314 consecutive codes. With 128 entries its segmenter takes 833 cycles and the period reaches 2,425. With level queues of 8 entries and the slices' booking of the shared mean unit, the model's search finds that the worst such tile (699 parents) needs 256 entries to hold the period at 2,300, so the queue has 256 entries (CMD_QUEUE_DEPTH). Level queues of 4 entries would need 305, and entries in the four slices cost four times as much as entries in geometry. The testbench's sustained workload contains both tiles, and its tile period must stay at or below 2,300 cycles.
+That tile is not the worst. When the parents crowd into the first part of the tile, the slices fall behind from the start. The reference model's budget search starts from a tile of 699 parents whose first 201 keys are each alone at level 3, spread over 50 level-4 parents, followed by 311 consecutive codes. With 128 entries its segmenter takes 835 cycles and the period reaches 2,427. With level queues of 8 entries and the slices' booking of the shared mean unit, the model's search finds that the worst such tile (699 parents) needs 256 entries to hold the period at 2,300, so the queue has 256 entries (CMD_QUEUE_DEPTH). Level queues of 4 entries would need 305, and entries in the four slices cost four times as much as entries in geometry.
+
+Duplicate codes take no queue entry, because the segmenter pushes one command per distinct code. A tile can therefore put its 699 parents into 212 codes and fill the rest with 300 duplicates of the last code without filling the queue, and with 256 entries that tile runs at 2,124 cycles in the model. The search covers tiles with duplicates after, before and between crowded codes, tiles of paired codes, and tiles in which its random steps turn some codes of the worst tiles into duplicates. The worst tile with duplicates that it finds (699 parents, 6 duplicate keys) reaches 2,300 cycles with 256 entries, as does the worst tile of distinct codes. The testbench's sustained workload contains the review's tile, the sparse-then-dense tile and two copies of the tile with 300 duplicates, and its tile period must stay at or below 2,300 cycles.
 
 The drain of a tile must end before the next tile's segmenter starts, about 2,120 - 520 = 1,600 cycles after its own segmenter ends. A tile with fewer than 700 parents drains in fewer than 700 cycles, so this rule costs a sustained tile nothing. The slices finish the review's tile about 810 cycles after its segmenter starts, long before the next tile's commands arrive, so holding a tile's first command until the slices have sent the previous tile's last parent costs nothing either.
 

@@ -6,10 +6,10 @@ The block is verified against the Uzhhorod-OPU interface at its ports. A Python 
 Reference model
 ---------------
 
-The model (``model/``) sorts, segments and pools a tile exactly as the specification says, and it writes the vectors in ``tests/cases`` with fixed seeds (``python3 -m model.cases --out tests/cases``). Its tests (``tests/test_model.py``) check the stable radix sort against a plain stable sort, the segmenter against a brute-force definition of the parents, the committed vectors against a fresh generation, and two proofs.
+The model (``model/``) sorts, segments and pools a tile exactly as the specification says, and it writes the vectors in ``tests/cases`` with fixed seeds (``python3 -m model.cases --out tests/cases``). Its tests (``tests/test_model.py``) check the stable radix sort against a plain stable sort, the segmenter against a brute-force definition of the parents, its one command per distinct code, the committed vectors against a fresh generation, and two proofs.
 
 * The rounded mean with R(n) = ceil(2^14 / n) is exact for rounding to nearest with ties away from zero and for rounding toward zero, over all 9,188 pairs of count and reachable sum. Reciprocals of 14 bits rounded to nearest fail toward zero 255 times, all with three children.
-* The command queue must hold 256 entries. A search over tiles under 700 parents, with the slices' level queues, merge order and mean-unit booking as built, finds a tile of 699 parents whose period reaches exactly 2,300 cycles at that depth.
+* The command queue must hold 256 entries. A search over tiles under 700 parents, of distinct codes and with duplicate codes, with the slices' level queues, merge order and mean-unit booking as built, finds tiles of 699 parents whose period reaches exactly 2,300 cycles at that depth, one with 6 duplicate keys and one without.
 
 Testbench runs
 --------------
@@ -19,7 +19,7 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. All twelve together take ab
 ================================  ================================================================================
 Run                               What it checks
 ================================  ================================================================================
-``+test=workload``                The sustained case (8 tiles of 512 voxels under 700 parents, including the dense-then-sparse and sparse-then-dense tiles) with both sinks ready. Prints ``FIGURE tile_cycles``.
+``+test=workload``                The sustained case with both sinks ready: 10 tiles of 512 voxels under 700 parents, which are the dense-then-sparse and sparse-then-dense tiles, two copies of a tile of 212 codes in 699 parents followed by 300 duplicates, and six street scenes. Prints ``FIGURE tile_cycles``, the largest interval between the first accepted voxels of consecutive tiles.
 ``+test=cases`` (2 seeds)         Every case (sustained, random, oversize, duplicates, shapes, modes) with random voxel gaps and sink stalls, DROP_COUNT and VOXEL_COUNT.
 ``+test=stall`` (2 seeds)         Long stalls on both sinks across tile ends, ``m_geo_tready`` low for a whole tile, ``m_feat_tready`` low for 200 cycles over two one-voxel tiles, a one-voxel tile after a full one, short tiles back to back, both sinks held low.
 ``+test=registers`` (2 seeds)     Reset values of all 64 addresses, access types, walking ones, POOL_MODE written around a tile start and within a tile, counter and STATUS reads while tiles flow, requests during a core reset, reads with both sinks stalled.
@@ -42,7 +42,7 @@ Level              Bench     Lines         Branches        Mutants caught    Con
 ``opu_geometry``   12 of 12  99.5%         99.5%           29 of 30          20 of 20
 =================  ========  ============  ==============  ================  ===================
 
-The workload measures 2,297 cycles a tile against the specification's 2,300.
+The workload measures 2,297 cycles a tile against the specification's 2,300. A tile that holds key buffer B too long lengthens the interval that starts two tiles after it, so the two copies with duplicates stand ahead of the street scenes, and those intervals are 2,121 cycles.
 
 Surviving mutants
 -----------------
@@ -187,6 +187,6 @@ Last drop one cycle before the clear         pass                            pas
 Last drop in and one cycle after the clear   fail, both seeds                pass
 ===========================================  ==============================  ==============================
 
-The A0 bench still passes its twelve runs on the A0 RTL. Two altered B1 designs show that the directed checks find the faults that they are meant for. With a clear that wins over a drop in the same cycle, only the burst that ends in the cycle of the clear fails, in both seeds. With every level rounding toward zero, the POOL_MODE 15 and 14 tiles fail at level 2. On the B1 RTL, coverage reaches 99.8% of lines and 99.5% of branches, and the bench catches 30 of 30 mutants and 18 of 20 control mutants; the two survivors are a gather-buffer bank's chip enable stuck at 1, as in the table of surviving mutants, and ``~head_drop`` stuck at 1 in a slice, which adds a gather read for a dropped key whose data nothing uses. The model's tests pass in the tree (12 of 12), among them one that checks the contents of the rounding case, and ``test_level1_rounding_option`` checks the model's level-1 option over every count from 1 to 8 and every reachable sum under both roundings, with the higher levels still rounding to nearest.
+The A0 bench still passes its twelve runs on the A0 RTL. Two altered B1 designs show that the directed checks find the faults that they are meant for. With a clear that wins over a drop in the same cycle, only the burst that ends in the cycle of the clear fails, in both seeds. With every level rounding toward zero, the POOL_MODE 15 and 14 tiles fail at level 2. On the B1 RTL, coverage reaches 99.8% of lines and 99.5% of branches, and the bench catches 30 of 30 mutants and 18 of 20 control mutants; the two survivors are a gather-buffer bank's chip enable stuck at 1, as in the table of surviving mutants, and ``~head_drop`` stuck at 1 in a slice, which adds a gather read for a dropped key whose data nothing uses. The model's tests pass in the tree (13 of 13), among them one that checks the contents of the rounding case, and ``test_level1_rounding_option`` checks the model's level-1 option over every count from 1 to 8 and every reachable sum under both roundings, with the higher levels still rounding to nearest.
 
 Gate-level runs of the B1 bench need the B1 netlists from the ECO stages and have not been made.

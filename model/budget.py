@@ -12,6 +12,7 @@ from model.pooling import CODE_BITS, LEVELS, MAX_VOXELS, check_levels, radix_sor
 
 PERIOD_LIMIT = 2300
 PARENT_LIMIT = 700
+DUPLICATE = -1
 
 
 # The specification fixes the queue, credits and stages but not the level
@@ -46,21 +47,31 @@ class TileTiming:
     parents: int
 
 
-def tile_commands(codes, levels=LEVELS):
-    keys = [(code, index) for index, code in enumerate(codes[:MAX_VOXELS])]
-    commands, _ = segment(radix_sort(keys), levels)
-    return commands
+def tile_reads(codes, levels=LEVELS):
+    # list the command of each sorted key, or None for a key that pushes none
+    keys = radix_sort([(code, index) for index, code in enumerate(codes[:MAX_VOXELS])])
+    commands = iter(segment(keys, levels)[0])
+    reads = []
+    for position, (code, _) in enumerate(keys):
+        code_end = position == len(keys) - 1 or keys[position + 1][0] != code
+        reads.append(next(commands) if code_end else None)
+    return reads
 
 
 # Segmenter, command queue and slices
 
-def simulate_segmenter(commands, timing, slice_wait=0):
+def simulate_segmenter(reads, timing, slice_wait=0):
     levels = timing.levels
-    closes = [[level for level in range(1, levels + 1) if command.closes(level)] for command in commands]
-    total_commands = len(commands)
-    total_parents = sum(len(levels_closed) for levels_closed in closes)
+    closes = [None if command is None else [level for level in range(1, levels + 1) if command.closes(level)]
+              for command in reads]
+    total_keys = len(reads)
+    total_parents = sum(len(levels_closed) for levels_closed in closes if levels_closed is not None)
 
+    # A key that pushes no command returns its reservation at the segment
+    # stage, which it reaches only once the next key has been read.
     queue = deque()
+    held_reservation = False
+    freed = deque()
     credits = timing.command_credits
     slice_fifo = deque()
     reserved = [0] * (levels + 1)
@@ -69,13 +80,15 @@ def simulate_segmenter(commands, timing, slice_wait=0):
     events = defaultdict(list)
     booked = set()
     credit_return = 2 * timing.broadcast_stages + 2
-    pushed = 0
+    keys_read = 0
     sent = 0
     release = None
     done = None
 
     cycle = 0
     while release is None or sent < total_parents:
+        while freed and freed[0] <= cycle:
+            freed.popleft()
         for kind, value in events.pop(cycle, ()):
             if kind == "credit":
                 credits += 1
@@ -119,11 +132,16 @@ def simulate_segmenter(commands, timing, slice_wait=0):
             credits -= 1
             events[cycle + timing.broadcast_stages + 1].append(("command", position))
 
-        # push one command a cycle
-        if pushed < total_commands and cycle >= timing.segmenter_latency and len(queue) < timing.queue_depth:
-            queue.append(pushed)
-            pushed += 1
-            if pushed == total_commands:
+        # read one key a cycle while a reservation is free
+        queue_reserved = len(queue) + held_reservation + len(freed)
+        if keys_read < total_keys and cycle >= timing.segmenter_latency and queue_reserved < timing.queue_depth:
+            if held_reservation:
+                freed.append(cycle + timing.segmenter_latency)
+            held_reservation = closes[keys_read] is None
+            if not held_reservation:
+                queue.append(keys_read)
+            keys_read += 1
+            if keys_read == total_keys:
                 release = cycle + 1
         cycle += 1
     return release, done
@@ -135,9 +153,9 @@ def run_tiles(tiles, timing):
     rows = []
     buffer_free = [0, 0]
     previous = None
-    for number, (beats, commands) in enumerate(tiles):
-        kept = len(commands)
-        parents = sum(bin(command.run_end).count("1") for command in commands)
+    for number, (beats, reads) in enumerate(tiles):
+        kept = len(reads)
+        parents = sum(bin(command.run_end).count("1") for command in reads if command is not None)
 
         # load after key buffer A and the gather buffer are free
         load_start = buffer_free[number % 2]
@@ -157,7 +175,7 @@ def run_tiles(tiles, timing):
         if previous:
             segmenter_start = max(segmenter_start, previous.drain_end)
             slice_wait = max(0, previous.slices_done - segmenter_start)
-        release, done = simulate_segmenter(commands, timing, slice_wait)
+        release, done = simulate_segmenter(reads, timing, slice_wait)
 
         row = TileTiming(load_start, pass3_end, segmenter_start, segmenter_start + release,
                          segmenter_start + done, segmenter_start + release + timing.drain_latency + parents,
@@ -169,8 +187,8 @@ def run_tiles(tiles, timing):
 
 
 def tile_period(codes, timing, repeats=3):
-    commands = tile_commands(codes, timing.levels)
-    rows = run_tiles([(len(codes), commands)] * repeats, timing)
+    reads = tile_reads(codes, timing.levels)
+    rows = run_tiles([(len(codes), reads)] * repeats, timing)
     return max(rows[number + 1].load_start - rows[number].load_start for number in range(repeats - 1))
 
 
@@ -197,10 +215,27 @@ def sparse_then_dense_tile(top_parents, next_parents, top_level):
     return codes
 
 
+def crowded_codes():
+    # 212 codes, each its own parent at levels 1 to 3, under 63 level-4 parents
+    return [(top << 12) | (step << 9) for top in range(63) for step in range(4 if top < 23 else 3)]
+
+
+def crowded_then_duplicates_tile():
+    crowded = crowded_codes()
+    return crowded + [crowded[-1]] * (MAX_VOXELS - len(crowded))
+
+
+def has_duplicates(codes):
+    return len(set(codes)) < len(codes)
+
+
 def codes_from_closes(closes):
     code = 0
     codes = [code]
     for level in closes:
+        if level == DUPLICATE:
+            codes.append(code)
+            continue
         digit = (code >> (3 * level)) & 7
         if digit == 7:
             return None
@@ -214,6 +249,9 @@ def codes_from_closes(closes):
 def closes_from_codes(codes):
     closes = []
     for code, following in zip(codes, codes[1:]):
+        if following == code:
+            closes.append(DUPLICATE)
+            continue
         level = 0
         while (code >> (3 * (level + 1))) != (following >> (3 * (level + 1))):
             level += 1
@@ -225,7 +263,7 @@ def parent_count(codes, levels=LEVELS):
     return sum(len({code >> (3 * level) for code in codes}) for level in range(1, levels + 1))
 
 
-def family_tiles(timing):
+def family_tiles(timing, duplicates=False):
     levels = timing.levels
     tiles = {"dense then sparse": review_tile()}
 
@@ -244,17 +282,35 @@ def family_tiles(timing):
         if next_parents is None:
             continue
         codes = sparse_then_dense_tile(top_parents, next_parents, top_level)
-        release = simulate_segmenter(tile_commands(codes, levels), timing)[0]
+        release = simulate_segmenter(tile_reads(codes, levels), timing)[0]
         if worst is None or release > worst[0]:
             worst = (release, top_parents, next_parents)
-    tiles[f"sparse then dense {worst[1]}, {worst[2]}"] = sparse_then_dense_tile(worst[1], worst[2], top_level)
-    return tiles
+    sparse_then_dense = sparse_then_dense_tile(worst[1], worst[2], top_level)
+    tiles[f"sparse then dense {worst[1]}, {worst[2]}"] = sparse_then_dense
+    if not duplicates:
+        return tiles
+
+    # put the duplicates after, before or between the crowded codes
+    crowded = crowded_codes()
+    spare = MAX_VOXELS - len(crowded)
+    tiles["crowded then duplicates"] = crowded_then_duplicates_tile()
+    tiles["duplicates then crowded"] = [crowded[0]] * (spare + 1) + crowded[1:]
+    tiles["crowded with duplicates between"] = [
+        code for position, code in enumerate(crowded)
+        for _ in range(1 + spare // len(crowded) + (position < spare % len(crowded)))]
+
+    # pair the codes of the first half, or of the dense part
+    sparse = worst[1] + worst[2]
+    tiles["pairs"] = sorted(sparse_then_dense[:MAX_VOXELS // 2] * 2)
+    dense = sorted(sparse_then_dense[sparse:] * 2)
+    tiles["sparse then dense pairs"] = sparse_then_dense[:sparse] + dense[:MAX_VOXELS - sparse]
+    return {name: codes for name, codes in tiles.items() if parent_count(codes, levels) < PARENT_LIMIT}
 
 
-def local_search(codes, timing, iterations, seed):
+def local_search(codes, timing, iterations, seed, duplicates=False):
     generator = random.Random(seed)
     closes = closes_from_codes(codes)
-    best_release = simulate_segmenter(tile_commands(codes, timing.levels), timing)[0]
+    best_release = simulate_segmenter(tile_reads(codes, timing.levels), timing)[0]
     for _ in range(iterations):
         trial = list(closes)
 
@@ -264,12 +320,12 @@ def local_search(codes, timing, iterations, seed):
             second = generator.randrange(len(trial))
             trial[first], trial[second] = trial[second], trial[first]
         else:
-            trial[first] = generator.randint(0, 5)
+            trial[first] = generator.randint(DUPLICATE if duplicates else 0, 5)
 
         trial_codes = codes_from_closes(trial)
         if trial_codes is None or parent_count(trial_codes, timing.levels) >= PARENT_LIMIT:
             continue
-        release = simulate_segmenter(tile_commands(trial_codes, timing.levels), timing)[0]
+        release = simulate_segmenter(tile_reads(trial_codes, timing.levels), timing)[0]
         if release >= best_release:
             closes = trial
             best_release = release
@@ -294,27 +350,35 @@ def required_depth(tiles, timing):
     return low
 
 
+def duplicate_count(codes):
+    return len(codes) - len(set(codes))
+
+
 def size_queue(timing, iterations=1000, restarts=4, report=print):
-    tiles = family_tiles(timing)
+    tiles = family_tiles(timing, duplicates=True)
     for name, codes in tiles.items():
-        report(f"{name}: {parent_count(codes, timing.levels)} parents,"
+        report(f"{name}: {parent_count(codes, timing.levels)} parents, {duplicate_count(codes)} duplicates,"
                f" period {tile_period(codes, timing)} at depth {timing.queue_depth}")
 
-    # search near the worst tile until the depth settles
+    # search near the worst tile until the depth settles, with distinct codes and then with duplicates
     depth = timing.queue_depth
-    for round_number in range(1, 4):
-        searched = replace(timing, queue_depth=depth)
-        start = max(tiles.values(), key=lambda codes: simulate_segmenter(tile_commands(codes, timing.levels), searched)[0])
-        for seed in range(restarts):
-            codes, release = local_search(start, searched, iterations, 100 * round_number + seed)
-            tiles[f"search {round_number}.{seed}"] = codes
-            report(f"search {round_number}.{seed} at depth {depth}: {parent_count(codes, timing.levels)} parents,"
-                   f" segmenter {release} cycles")
-        found = required_depth(list(tiles.values()), timing)
-        report(f"required depth {found}")
-        if found == depth:
-            break
-        depth = found
+    for duplicates in (False, True):
+        for round_number in range(1, 4):
+            searched = replace(timing, queue_depth=depth)
+            starts = [codes for codes in tiles.values() if duplicates or not has_duplicates(codes)]
+            start = max(starts, key=lambda codes: simulate_segmenter(tile_reads(codes, timing.levels), searched)[0])
+            for seed in range(restarts):
+                name = f"search {round_number}.{seed}" + (" with duplicates" if duplicates else "")
+                codes, release = local_search(start, searched, iterations,
+                                              100 * round_number + 50 * duplicates + seed, duplicates)
+                tiles[name] = codes
+                report(f"{name} at depth {depth}: {parent_count(codes, timing.levels)} parents,"
+                       f" {duplicate_count(codes)} duplicates, segmenter {release} cycles")
+            found = required_depth(list(tiles.values()), timing)
+            report(f"required depth {found}")
+            if found == depth:
+                break
+            depth = found
     return depth, tiles
 
 
@@ -343,6 +407,13 @@ def main(arguments=None):
     depth, tiles = size_queue(timing, options.iterations, options.restarts)
     print(f"worst period {worst_period(tiles.values(), timing)} at depth {specified},"
           f" {worst_period(tiles.values(), replace(timing, queue_depth=depth))} at depth {depth}")
+
+    # name the worst tile with and without duplicates
+    periods = {name: tile_period(codes, timing) for name, codes in tiles.items()}
+    for duplicates in (False, True):
+        name = max((name for name in tiles if has_duplicates(tiles[name]) == duplicates), key=periods.get)
+        print(f"worst {'with' if duplicates else 'without'} duplicates: {name}, {parent_count(tiles[name], timing.levels)}"
+              f" parents, {duplicate_count(tiles[name])} duplicates, period {periods[name]} at depth {specified}")
 
     # show the effect of the level queue depth
     for level_queue_depth in (2, 4, 8, 16):

@@ -6,7 +6,7 @@ import random
 import sys
 from dataclasses import dataclass, field
 
-from model.budget import PARENT_LIMIT, Timing, family_tiles, parent_count
+from model.budget import PARENT_LIMIT, Timing, crowded_then_duplicates_tile, family_tiles, parent_count
 from model.pooling import (CHANNELS, CODE_BITS, LEVELS, MAX_VOXELS, check_levels, entry_word,
                            pack_features, pool_tile, voxel_word)
 
@@ -172,6 +172,13 @@ def sustained_case(levels):
             if len(codes) == MAX_VOXELS and parent_count(codes, levels) < PARENT_LIMIT:
                 break
         tiles.append(random_tile(generator, codes, random_mode(generator, levels), shuffle=False))
+
+    # Put two copies of the crowded tile with duplicates ahead of the street scenes, because
+    # a tile that holds key buffer B too long lengthens the period two tiles later.
+    crowded = crowded_then_duplicates_tile()
+    if parent_count(crowded, levels) < PARENT_LIMIT:
+        copies = [random_tile(generator, crowded, (1 << levels) - 1, shuffle=False) for _ in range(2)]
+        tiles[2:2] = copies
     return tiles
 
 

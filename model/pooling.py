@@ -18,7 +18,6 @@ FRACTION_BITS = 14
 class Command:
     index: int
     run_end: int
-    drop: bool
     tile_end: bool
 
     def closes(self, level):
@@ -98,9 +97,13 @@ def segment(sorted_keys, levels=LEVELS):
         occupancy[level] |= 1 << octant
 
     last_position = len(sorted_keys) - 1
+    kept_index = None
     for position, (code, index) in enumerate(sorted_keys):
         drop = position > 0 and code == sorted_keys[position - 1][0]
         tile_end = position == last_position
+        code_end = tile_end or code != sorted_keys[position + 1][0]
+        if not drop:
+            kept_index = index
 
         # mark run ends against the next key
         run_end = 0
@@ -125,7 +128,9 @@ def segment(sorted_keys, levels=LEVELS):
             occupancy[level] = 0
             first_child[level] = None
 
-        commands.append(Command(index, run_end, drop, tile_end))
+        # push one command per code, from its last key with the index of its first
+        if code_end:
+            commands.append(Command(kept_index, run_end, tile_end))
     return commands, entries
 
 
@@ -157,8 +162,7 @@ def reduce_tile(commands, features, pool_mode, levels=LEVELS, toward_zero_levels
                 maxima[level][channel] = value
 
     for command in commands:
-        if not command.drop:
-            add_child(1, features[command.index])
+        add_child(1, features[command.index])
 
         for level in range(1, levels + 1):
             if not command.closes(level):

@@ -9,6 +9,7 @@ module opu_geo_command_queue
 
   // reservation and push from the segmenter
   input  logic                reserve,
+  input  logic                unreserve,
   output logic                room,
   input  logic                push,
   input  logic [INDEX_W-1:0]  push_index,
@@ -65,13 +66,12 @@ module opu_geo_command_queue
   // never has to stop once a read is issued.
   assign room = (reserved < (POINTER_W + 1)'(CMD_QUEUE_DEPTH));
 
+  // A slot is given back when its command is sent, or when its key pushes none.
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= '0;
-    end else if (reserve && !send) begin
-      reserved <= reserved + 1'b1;
-    end else if (send && !reserve) begin
-      reserved <= reserved - 1'b1;
+    end else begin
+      reserved <= reserved + (POINTER_W + 1)'(reserve) - (POINTER_W + 1)'(send) - (POINTER_W + 1)'(unreserve);
     end
   end
 

@@ -22,6 +22,7 @@ module opu_geo_segmenter
   input  logic                           queue_room,
   input  logic                           tile_full,
   output logic                           reserve,
+  output logic                           unreserve,
   output logic                           push,
   output logic [INDEX_W-1:0]             push_index,
   output logic [LEVELS-1:0]              push_run_end,
@@ -70,6 +71,8 @@ module opu_geo_segmenter
   logic [LEVELS-1:0]    segment_run_end;
   logic                 segment_drop;
   logic                 segment_last;
+  logic                 segment_code_end;
+  logic [INDEX_W-1:0]   kept_index;
   logic [CODE_W-1:0]    segment_code;
 
   logic                 current_clk;
@@ -197,15 +200,26 @@ module opu_geo_segmenter
     segment_run_end <= run_end;
     segment_drop <= current_drop;
     segment_last <= current_last;
+    segment_code_end <= current_last || !(&group_equal);
   end
 
   assign segment_code = segment_key[KEY_W-1:INDEX_W];
 
   // commands
-  assign push = segment_valid;
-  assign push_index = segment_key[INDEX_W-1:0];
+  // One command for each code: the last key of a group of equal codes pushes it, with the index of the
+  // group's first key, which is the one kept, and the run ends of the last. A duplicate adds nothing in
+  // the slices, so it frees its queue slot instead of taking one.
+  always_ff @(posedge clk) begin
+    if (segment_valid && !segment_drop) begin
+      kept_index <= segment_key[INDEX_W-1:0];
+    end
+  end
+
+  assign push = segment_valid && segment_code_end;
+  assign unreserve = segment_valid && !segment_code_end;
+  assign push_index = segment_drop ? kept_index : segment_key[INDEX_W-1:0];
   assign push_run_end = segment_run_end;
-  assign push_drop = segment_drop;
+  assign push_drop = 1'b0;
   assign push_tile_end = segment_last;
 
   // kept key count

@@ -66,6 +66,7 @@ module opu_geometry
   logic                  queue_room;
   logic                  tile_full;
   logic                  reserve;
+  logic                  unreserve;
   logic                  push;
   logic [INDEX_W-1:0]    push_index;
   logic [LEVELS-1:0]     push_run_end;
@@ -160,6 +161,7 @@ module opu_geometry
     .queue_room      (queue_room),
     .tile_full       (tile_full),
     .reserve         (reserve),
+    .unreserve       (unreserve),
     .push            (push),
     .push_index      (push_index),
     .push_run_end    (push_run_end),
@@ -179,6 +181,7 @@ module opu_geometry
     .rst            (rst_q),
     .scan_en        (scan_en),
     .reserve        (reserve),
+    .unreserve      (unreserve),
     .room           (queue_room),
     .push           (push),
     .push_index     (push_index),

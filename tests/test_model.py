@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import budget, cases, rounding  # noqa: E402
-from model.pooling import CHANNELS, CODE_BITS, LEVELS, MAX_VOXELS, pool_tile, radix_sort  # noqa: E402
+from model.pooling import CHANNELS, CODE_BITS, LEVELS, MAX_VOXELS, Command, pool_tile, radix_sort  # noqa: E402
 
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
 HEX_FILES = ("tiles.hex", "vox.hex", "feat.hex", "geo.hex")
@@ -119,15 +119,19 @@ def test_pooling_matches_definition():
     print(f"segmenter and reducers equal the definition on {checked} tiles")
 
 
-def test_duplicate_closes_run():
+def test_duplicates_share_one_command():
     codes = [0x08, 0x00, 0x40, 0x00]
     features = [[value] * CHANNELS for value in (10, 20, 30, 40)]
     result = pool_tile(codes, features, 0, LEVELS)
-    commands = [(command.index, command.run_end & 1, command.drop) for command in result.commands]
-    assert commands == [(1, 0, False), (3, 1, True), (0, 1, False), (2, 1, False)]
+    commands = [(command.index, command.run_end & 1, command.tile_end) for command in result.commands]
+    assert commands == [(1, 1, False), (0, 1, False), (2, 1, True)]
     assert [entry.first_child for entry in result.entries[0]] == [0, 1, 2]
     assert [vector[0] for vector in result.features[0]] == [20, 10, 30]
-    print("a dropped key at a run end closes its run without adding a child")
+
+    # check a tile that ends on a duplicate
+    result = pool_tile([0x123, 0x123], features[:2], 0, LEVELS)
+    assert result.commands == [Command(0, (1 << LEVELS) - 1, True)]
+    print("equal codes push one command, with the first arrival's index and the last key's run ends")
 
 
 # Rounded mean
@@ -215,6 +219,8 @@ def test_queue_sizing():
     depth, tiles = queue_sizing()
     worst = list(tiles.values())
     assert all(budget.parent_count(codes) < budget.PARENT_LIMIT for codes in worst)
+    assert budget.crowded_then_duplicates_tile() in worst
+    assert sum(budget.has_duplicates(codes) for codes in worst) >= 5
     assert budget.worst_period(worst, replace(timing, queue_depth=depth)) <= budget.PERIOD_LIMIT
     assert budget.worst_period(worst, replace(timing, queue_depth=depth - 1)) > budget.PERIOD_LIMIT
     print(f"required queue depth {depth}")
@@ -304,16 +310,41 @@ def test_case_contents():
     for tile in cases.duplicates_case(LEVELS):
         result = pool_tile(tile.codes, tile.features, tile.pool_mode, LEVELS)
         for command in result.commands:
-            if command.drop:
+            if tile.codes.count(tile.codes[command.index]) > 1:
                 closing.add((command.run_end, command.tile_end))
     assert {(0b0001, False), (0b0111, False), ((1 << LEVELS) - 1, True)} <= closing, closing
-    print("duplicates: dropped keys end runs at levels 1 and 3 and end a tile")
+    print("duplicates: repeated codes end runs at levels 1 and 3 and end a tile")
 
     # modes cover every setting on one tile
     modes = cases.modes_case(LEVELS)
     assert [tile.pool_mode for tile in modes] == list(range(1 << LEVELS))
     assert all(tile.codes == modes[0].codes for tile in modes)
     print(f"modes: one tile under all {len(modes)} settings")
+
+
+def test_sustained_duplicates():
+    tiles = cases.sustained_case(LEVELS)
+    crowded = budget.crowded_then_duplicates_tile()
+    copies = [number for number, tile in enumerate(tiles) if tile.codes == crowded]
+    assert len(copies) == 2 and copies[1] == copies[0] + 1 and copies[1] < len(tiles) - 1, copies
+    assert all(tiles[number].pool_mode == (1 << LEVELS) - 1 for number in copies)
+
+    # check the tile: 212 codes in 699 parents, then 300 copies of the last one
+    assert len(crowded) == MAX_VOXELS and len(set(crowded)) == 212
+    assert crowded[212:] == [62 * 4096 + 2 * 512] * 300
+    assert budget.parent_count(crowded) == 699
+
+    # expect one command per code, the last with the first arrival of its code
+    commands = pool_tile(crowded, cases.random_features(random.Random(1), MAX_VOXELS), 0, LEVELS).commands
+    assert len(commands) == 212
+    assert commands[-1] == Command(211, (1 << LEVELS) - 1, True)
+
+    # check the model's period over the whole case at the package depth
+    timing = budget.Timing(queue_depth=budget.package_queue_depth())
+    rows = budget.run_tiles([(len(tile.codes), budget.tile_reads(tile.codes)) for tile in tiles], timing)
+    periods = [second.load_start - first.load_start for first, second in zip(rows, rows[1:])]
+    assert max(periods) <= budget.PERIOD_LIMIT, periods
+    print(f"sustained: the duplicates tile twice at tiles {copies}, model periods up to {max(periods)} cycles")
 
 
 def test_modes_reach_rounding_corners():
@@ -323,8 +354,7 @@ def test_modes_reach_rounding_corners():
     # group the kept voxels by level-1 parent
     groups = {}
     for command in result.commands:
-        if not command.drop:
-            groups.setdefault(tile.codes[command.index] >> 3, []).append(command.index)
+        groups.setdefault(tile.codes[command.index] >> 3, []).append(command.index)
     counts = {len(indexes) for indexes in groups.values()}
 
     # find ties of both signs
