@@ -24,7 +24,7 @@ Run                               What it checks
 ``+test=stall`` (2 seeds)         Long stalls on both sinks across tile ends, ``m_geo_tready`` low for a whole tile, ``m_feat_tready`` low for 200 cycles over two one-voxel tiles, a one-voxel tile after a full one, short tiles back to back, both sinks held low.
 ``+test=registers`` (2 seeds)     Reset values of all 64 addresses, access types, walking ones, POOL_MODE written around a tile start and within a tile, counter and STATUS reads while tiles flow, requests during a core reset, reads with both sinks stalled.
 ``+test=reset`` (3 seeds)         Each reset alone and both together at their minimum lengths in mid-traffic, with a register access and a voxel in the first cycle after the reset, and the outputs during and after the reset.
-``+test=sweep`` (2 seeds)         Each reset and both together placed in every ``csr_clk`` cycle of a write and of a read, and a core reset during an acknowledged write with ``csr_req`` held, followed by a new address and data.
+``+test=sweep`` (2 seeds)         Each reset and both together placed in every ``csr_clk`` cycle of a write and of a read, a core reset during an acknowledged write with ``csr_req`` held, followed by a new address and data, and a write and a read whose ``csr_req`` stays high through a register port reset that starts before or after ``csr_ack`` rises. The held write must not be performed again after the release.
 ================================  ================================================================================
 
 AXI stability on both outputs and the pairing of the k-th parent of a level with its k-th table entry are checked in every cycle of every run. Parents of different levels are compared per level, because the interface leaves their interleaving to the block.
@@ -168,7 +168,9 @@ OVERSIZE sequence       At the end of ``+test=registers``, or alone with ``+test
                         with 1 in every other bit, a write of 0 and a register port reset leave it set. A write
                         of 1 clears it, a tile of exactly 512 voxels leaves it clear, and a core reset clears
                         it. Then three bursts of dropped voxels end one cycle before, in and one cycle after the
-                        cycle in which a clearing write takes effect.
+                        cycle in which a clearing write takes effect. Last, a clearing write is held through a
+                        register port reset that starts before or after ``csr_ack`` rises, with drops inside the
+                        reset, and the bit must read 1 afterwards.
 ======================  =======================================================================================
 
 The bench finds that cycle at the ports. During each burst it reads DROP_COUNT, and the first drop that the read misses is the one that reaches the core in the cycle of the access. Its distance from ``csr_req`` places the last drop of the burst for a clearing write that follows. Both accesses start from a ``csr_clk`` edge between 0.2 and 0.8 of a ``clk`` period after a ``clk`` edge, so that they meet the core after the same number of cycles although the two clocks drift. The method rests on OVERSIZE and DROP_COUNT taking a drop in the same cycle, as the interface states for B1.

@@ -56,7 +56,7 @@
    int sent_count;
    int epoch_first;
  
-@@ -167,6 +177,13 @@
+@@ -167,6 +177,15 @@
    bit prewrite_busy;
    int prewrite_for;
  
@@ -66,11 +66,13 @@
 +  int burst_count;
 +  longint burst_drop_base;
 +  bit burst_on;
++  bit burst_held;
++  longint burst_start_cycle;
 +
    // sinks
    int sink_mode [2];
    int sink_pct [2];
-@@ -202,6 +219,15 @@
+@@ -202,6 +221,15 @@
    logic [2:0] status_definite;
    int status_flips [3];
  
@@ -86,7 +88,7 @@
    // reset monitors
    int core_reset_edges;
    int release_edges;
-@@ -219,6 +245,8 @@
+@@ -219,6 +247,8 @@
    bit xfer_done;
    bit xfer_active;
    real csr_req_time;
@@ -95,7 +97,7 @@
    real csr_ack_time;
    real csr_end_time;
    event csr_req_raised;
-@@ -234,6 +262,9 @@
+@@ -234,6 +264,9 @@
    logic [2:0] snap_value [2];
    logic [2:0] snap_unsure [2];
    int snap_flips [2][3];
@@ -105,7 +107,7 @@
    bit background_on;
    bit background_idle;
    bit traffic_on;
-@@ -285,7 +316,7 @@
+@@ -285,7 +318,7 @@
    function automatic void fail(string text);
      errors++;
      $display("ERROR at %0.3f ns: %s", $realtime, text);
@@ -114,7 +116,7 @@
        $display("stopping after %0d errors", errors);
        finish_run();
      end
-@@ -298,7 +329,8 @@
+@@ -298,7 +331,8 @@
        OVERSIZE: return "oversize";
        DUPLICATES: return "duplicates";
        SHAPES: return "shapes";
@@ -124,7 +126,7 @@
      endcase
    endfunction
  
-@@ -410,7 +442,7 @@
+@@ -410,7 +444,7 @@
      int voxels;
      int parents;
  
@@ -133,7 +135,7 @@
      first = tile_total;
      case_first[index] = first;
      $readmemh({folder, "tiles.hex"}, tile_word, first);
-@@ -556,9 +588,47 @@
+@@ -556,9 +590,47 @@
      plan_tile[plan_len] = tile;
      plan_alt[plan_len] = alt;
      plan_write[plan_len] = write_mode;
@@ -181,7 +183,7 @@
    function automatic void voxel_accepted(int position, int voxel);
      int tile;
      int s;
-@@ -577,6 +647,7 @@
+@@ -577,6 +649,7 @@
        sent_feat_done[s] = 0;
        sent_geo_done[s] = 0;
        sent_outcome[s] = 2'b00;
@@ -189,7 +191,7 @@
        drv_sent = s;
        sent_count++;
      end
-@@ -586,6 +657,10 @@
+@@ -586,6 +659,10 @@
        kept_model++;
      end else begin
        drop_model++;
@@ -200,7 +202,7 @@
      end
      sent_accepted[drv_sent]++;
      if (voxel == tile_kept(tile) - 1) begin
-@@ -616,12 +691,33 @@
+@@ -616,12 +693,33 @@
      pool_mode_shadow = 0;
      scratch_shadow = 0;
      scratch_either = 0;
@@ -234,7 +236,7 @@
      #(csr_period * 0.2);
    endtask
  
-@@ -655,6 +751,9 @@
+@@ -655,6 +753,9 @@
      for (int b = 0; b < 3; b++) begin
        snap_flips[which][b] = status_flips[b];
      end
@@ -244,7 +246,7 @@
    endfunction
  
    // Check a read against the port-level model, by the interface's rules for requests that meet.
-@@ -669,8 +768,25 @@
+@@ -669,8 +770,25 @@
        ADDR_POOL_MODE: expected = pool_mode_shadow;
        ADDR_SCRATCH: expected = scratch_shadow;
        ADDR_STATUS: begin
@@ -272,7 +274,7 @@
          end
          for (int b = 0; b < 3; b++) begin
            allowed = (snap_flips[1][b] - snap_flips[0][b] >= 2);
-@@ -734,6 +850,13 @@
+@@ -734,6 +852,13 @@
      csr_read_access = !write;
      take_snapshot(0);
      csr_req_time = $realtime;
@@ -286,7 +288,7 @@
      -> csr_req_raised;
  
      // wait for the acknowledge
-@@ -749,6 +872,8 @@
+@@ -749,6 +874,8 @@
        end
      end
      if (csr_aborted) begin
@@ -295,7 +297,7 @@
        csr_in_access = 0;
        xfer_active = 0;
        return;
-@@ -777,6 +902,12 @@
+@@ -777,6 +904,12 @@
      xfer_done = 1;
      csr_end_time = $realtime;
  
@@ -308,7 +310,7 @@
      // compare and record
      if (check) begin
        if (write && addr == ADDR_POOL_MODE) begin
-@@ -902,6 +1033,57 @@
+@@ -902,6 +1035,68 @@
      #(clk_period * 0.25);
    endtask
  
@@ -343,6 +345,17 @@
 +    burst_drop_base = drop_model;
 +    burst_on = 1;
 +    v = first;
++
++    // hold the drops back while asked, or until burst_start_cycle
++    while (burst_held || now_cycle() + 1 < burst_start_cycle) begin
++      drive_idle_voxel();
++      to_drive_point();
++      if (generation != drv_generation) begin
++        aborted = 1;
++        burst_on = 0;
++        return;
++      end
++    end
 +    forever begin
 +      s_vox_tvalid = 1;
 +      s_vox_tdata = random_voxel();
@@ -366,7 +379,7 @@
    task automatic voxel_driver();
      int position;
      int tile;
-@@ -910,7 +1092,6 @@
+@@ -910,7 +1105,6 @@
      int generation;
      bit aborted;
      bit ok;
@@ -374,7 +387,7 @@
      logic [287:0] data;
  
      to_drive_point();
-@@ -971,24 +1152,8 @@
+@@ -971,24 +1165,8 @@
          end
          s_vox_tvalid = 1;
          s_vox_tdata = data;
@@ -401,7 +414,7 @@
          if (aborted) begin
            break;
          end
-@@ -1003,6 +1168,9 @@
+@@ -1003,6 +1181,9 @@
          end
          #(clk_period * 0.25);
        end
@@ -411,7 +424,7 @@
        if (aborted) begin
          drive_idle_voxel();
          to_drive_point();
-@@ -1256,6 +1424,7 @@
+@@ -1256,6 +1437,7 @@
    always @(posedge csr_ack) begin
      take_snapshot(1);
      csr_ack_time = $realtime;
@@ -419,7 +432,7 @@
    end
  
    // resets
-@@ -1339,7 +1508,7 @@
+@@ -1339,7 +1521,7 @@
      for (int s = epoch_first; s < sent_count; s++) begin
        tiles++;
        kept += tile_kept(sent_tile[s]);
@@ -428,7 +441,7 @@
        parents += tile_parents(sent_tile[s]);
      end
      if (tile_model != tiles || kept_model != kept || drop_model != dropped || parent_model != parents) begin
-@@ -1406,24 +1575,30 @@
+@@ -1406,24 +1588,30 @@
      check_counters("workload");
    endtask
  
@@ -476,7 +489,7 @@
      end
    endtask
  
-@@ -1770,6 +1945,195 @@
+@@ -1770,6 +1958,262 @@
      check_counters("registers");
    endtask
  
@@ -616,6 +629,68 @@
 +                                           meet + offset));
 +  endtask
 +
++  // Present a 512-voxel tile without tlast and wait until it holds back its dropped voxels.
++  task automatic open_tile_held(int tile);
++    int waited;
++
++    burst_held = 1;
++    burst_start_cycle = -1;
++    burst_stop_cycle = -1;
++    queue_open_tile(tile);
++    waited = 0;
++    while (!(burst_on && drv_voxel == tile_voxels(tile)) && waited < 20000) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (!burst_on) begin
++      fail("oversize: the open tile did not reach its dropped voxels");
++    end
++  endtask
++
++  // Let eight dropped voxels in from cycle first on, the last with tlast.
++  function automatic void release_drops(longint first);
++    burst_start_cycle = first;
++    burst_stop_cycle = first + 7;
++    burst_held = 0;
++  endfunction
++
++  // A clearing write held through a register port reset that falls 100 ps after the fourth csr_clk edge, or
++  // 100 ps after csr_ack rose, and lasts 8 cycles. Voxels 512 to 519 of a tile are dropped 10 to 17 clk cycles
++  // after csr_rst_n falls, long after the write was performed, so OVERSIZE must read 1 unless the write is
++  // performed again after the reset.
++  task automatic oversize_held_clear(bit acknowledged);
++    int full;
++    longint fall;
++    longint rise;
++
++    full = find_tile(SHAPES, KEPT_LIMIT, KEPT_LIMIT, 1);
++
++    // set OVERSIZE with a tile of 520 voxels
++    open_tile_held(full);
++    release_drops(now_cycle() + 2);
++    wait_done(40000, "oversize held clear");
++    expect_oversize(1, "after a tile of 520 voxels");
++
++    // raise the clear and reset the port, then drop voxels 512 to 519 of the next tile in the reset
++    open_tile_held(full);
++    csr_lock();
++    held_request_reset(1, ADDR_STATUS, 32'd1 << OVERSIZE_BIT, acknowledged);
++    fall = now_cycle();
++    release_drops(fall + 10);
++    #(csr_period * CSR_RESET_CYCLES);
++    rise = now_cycle();
++    held_request_release();
++    csr_unlock();
++    wait_done(40000, "oversize held clear");
++    burst_start_cycle = -1;
++    if (burst_count != 8 || burst_cycle[0] != fall + 10 || burst_cycle[burst_count - 1] >= rise) begin
++      fail($sformatf("oversize: %0d voxels dropped from cycle %0d, not 8 from cycle %0d within the port reset",
++                     burst_count, burst_cycle[0] - fall, 10));
++    end
++    expect_oversize(1, $sformatf("after a clear held through a port reset %s csr_ack, and drops in the reset",
++                                 held_place(acknowledged)));
++  endtask
++
 +  // OVERSIZE set, held and cleared, and a drop that meets a clearing write.
 +  task automatic test_oversize();
 +    int kind;
@@ -666,13 +741,18 @@
 +    for (int offset = -1; offset <= 1; offset++) begin
 +      oversize_meet(offset);
 +    end
++
++    $display("oversize: a clearing write held through a register port reset, with voxels dropped in the reset");
++    for (int acknowledged = 0; acknowledged < 2; acknowledged++) begin
++      oversize_held_clear(acknowledged);
++    end
 +    check_counters("oversize");
 +  endtask
 +
    // Core and register port resets in mid-traffic.
    task automatic test_reset();
      int kind;
-@@ -2133,6 +2497,10 @@
+@@ -2304,6 +2748,12 @@
      reserved_noise = 0;
      prewrite_busy = 0;
      prewrite_for = -1;
@@ -680,10 +760,12 @@
 +    burst_count = 0;
 +    burst_drop_base = 0;
 +    burst_on = 0;
++    burst_held = 0;
++    burst_start_cycle = -1;
      for (int i = 0; i < 2; i++) begin
        sink_mode[i] = 0;
        sink_pct[i] = 100;
-@@ -2150,6 +2518,13 @@
+@@ -2321,6 +2771,13 @@
      geo_held = 0;
      status_value = 0;
      status_unsure = 0;
@@ -697,7 +779,7 @@
      status_definite = 0;
      for (int b = 0; b < 3; b++) begin
        status_flips[b] = 0;
-@@ -2168,6 +2543,8 @@
+@@ -2339,6 +2796,8 @@
      xfer_done = 0;
      xfer_active = 0;
      csr_req_time = 0;
@@ -706,7 +788,7 @@
      csr_ack_time = 0;
      csr_end_time = 0;
      csr_prev_req = 0;
-@@ -2187,6 +2564,9 @@
+@@ -2358,6 +2817,9 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 0;
      end
@@ -716,7 +798,7 @@
      if (!$value$plusargs("period_ns=%f", clk_period)) begin
        clk_period = 1.0;
      end
-@@ -2225,13 +2605,20 @@
+@@ -2396,13 +2858,20 @@
  
      case (test_name)
        "workload": test_workload();

@@ -27,9 +27,11 @@ module opu_top_csr_port (
   logic [5:0]  addr_pin;
   logic [31:0] wdata_pin;
   logic        acknowledge_sync;
+  logic        access_done;
   logic        start;
   logic        finish;
   logic        release_ack;
+  logic        abandon;
   logic        access_clk;
   logic        read_clk;
 
@@ -50,26 +52,39 @@ module opu_top_csr_port (
 
   // After a reset of this side the core may still acknowledge an earlier request,
   // so a new request starts only once that acknowledge has fallen.
-  assign start = request_pin & ~request_level & ~csr_ack & ~acknowledge_sync;
+  assign start = request_pin & ~request_level & ~access_done & ~acknowledge_sync & ~csr_rst;
   assign finish = request_level & acknowledge_sync;
-  assign release_ack = csr_ack & ~request_pin & ~acknowledge_sync;
+  assign release_ack = access_done & ~request_pin & ~acknowledge_sync;
+
+  // Drop the access in reset only once csr_req is low. A requester that is not reset with this side
+  // keeps csr_req high, and its access then finishes and is acknowledged after the reset, never started again.
+  assign abandon = csr_rst & ~request_pin;
 
   // run the handshake
   always_ff @(posedge csr_clk) begin
-    if (csr_rst) begin
+    if (abandon) begin
       request_level <= 1'b0;
-      csr_ack <= 1'b0;
+      access_done <= 1'b0;
     end else begin
       if (start) begin
         request_level <= 1'b1;
       end
       if (finish) begin
         request_level <= 1'b0;
-        csr_ack <= 1'b1;
+        access_done <= 1'b1;
       end
       if (release_ack) begin
-        csr_ack <= 1'b0;
+        access_done <= 1'b0;
       end
+    end
+  end
+
+  // drive csr_ack, low in reset
+  always_ff @(posedge csr_clk) begin
+    if (csr_rst) begin
+      csr_ack <= 1'b0;
+    end else begin
+      csr_ack <= (access_done | finish) & ~release_ack;
     end
   end
 

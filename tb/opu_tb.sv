@@ -2053,6 +2053,171 @@ module opu_tb;
     end
   endtask
 
+  // Raise an access and keep csr_req high into a register port reset, as a requester that is not reset with the
+  // port does. The reset falls 100 ps after the fourth csr_clk edge after the one that launched csr_req, or 100 ps
+  // after csr_ack rose, before the requester can see it. The caller holds the lock.
+  task automatic held_request_reset(bit write, logic [5:0] addr, logic [31:0] wdata, bit acknowledged);
+    int waited;
+
+    csr_to_drive_point();
+    csr_req = 1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_in_access = 1;
+    csr_read_access = !write;
+    csr_req_time = $realtime;
+    if (acknowledged) begin
+      waited = 0;
+      do begin
+        @(posedge csr_clk);
+        #(0.01);
+        waited++;
+      end while (!csr_ack && waited < ACK_LIMIT);
+      if (!csr_ack) begin
+        fail("held request: no csr_ack before the register port reset");
+      end
+      #(0.09);
+    end else begin
+      repeat (4) begin
+        @(posedge csr_clk);
+      end
+      #(0.1);
+      if (csr_ack) begin
+        fail("held request: csr_ack rose within 4 csr_clk cycles, before the register port reset");
+      end
+    end
+    csr_rst_n = 0;
+  endtask
+
+  function automatic string held_place(bit acknowledged);
+    if (acknowledged) begin
+      return "after";
+    end
+    return "before";
+  endfunction
+
+  // Release the register port reset with csr_req still high, then end the access at csr_ack. The read data is in
+  // xfer_rdata.
+  task automatic held_request_release();
+    int waited;
+
+    csr_rst_n = 1;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+    end while (!csr_ack && waited < ACK_LIMIT);
+    if (!csr_ack) begin
+      fail($sformatf("held request: no csr_ack within %0d csr_clk cycles after csr_rst_n rose", ACK_LIMIT));
+    end
+    xfer_rdata = csr_rdata;
+
+    // lower the request and let the address and data wander
+    #(csr_period * 0.2);
+    csr_req = 0;
+    csr_write = random_word() % 2 == 1;
+    csr_addr = 6'(random_word() % 64);
+    csr_wdata = random_word();
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+    end while (csr_ack && waited < ACK_LIMIT);
+    if (csr_ack) begin
+      fail("held request: csr_ack did not fall after csr_req fell");
+    end
+    csr_in_access = 0;
+  endtask
+
+  // POOL_MODE write held through a register port reset. A tile presented in the reset shows whether the write is
+  // in force. If it is, a core reset inside the port reset must leave POOL_MODE at 0, since the write was performed
+  // before that reset and is performed at most once.
+  task automatic held_write_reset(bit acknowledged);
+    int old_tile;
+    int new_tile;
+    int start;
+    int waited;
+    bit took_new;
+    logic [31:0] new_mode;
+    logic [31:0] value;
+
+    old_tile = case_first[MODES];
+    new_tile = case_first[MODES] + case_size[MODES] - 1;
+    if (case_size[MODES] < 2 || !same_tile(old_tile, new_tile) || tile_mode(old_tile) == tile_mode(new_tile)) begin
+      fail("held write: the modes case holds no tile under two POOL_MODE values");
+      return;
+    end
+    new_mode = 32'(tile_mode(new_tile));
+    wait_done(20000, "held write");
+    csr_access(1, ADDR_POOL_MODE, 32'(tile_mode(old_tile)));
+    csr_lock();
+    held_request_reset(1, ADDR_POOL_MODE, new_mode, acknowledged);
+
+    // present the tile and wait until it has left
+    start = sent_count;
+    queue_tile(old_tile, new_tile, 0);
+    waited = 0;
+    while (!(sent_count > start && sent_feat_done[start] && sent_geo_done[start]) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sent_count == start || !sent_feat_done[start] || !sent_geo_done[start]) begin
+      fail("held write: the tile presented in the register port reset did not leave");
+      took_new = 0;
+    end else begin
+      took_new = !sent_outcome[start][0] && sent_outcome[start][1];
+    end
+    if (acknowledged && !took_new) begin
+      fail("held write: a POOL_MODE write whose csr_ack rose before the tile did not apply to it");
+    end
+
+    // clear the registers inside the port reset
+    if (!acknowledged) begin
+      to_reset_point();
+      core_reset_pulse(CORE_RESET_CYCLES, -1);
+      repeat (READY_BACK_CYCLES + 2) begin
+        @(posedge clk);
+      end
+    end
+    held_request_release();
+
+    // the write is performed at most once
+    csr_transfer(0, ADDR_POOL_MODE, 0, 0);
+    value = xfer_rdata;
+    csr_unlock();
+    $display("sweep: POOL_MODE write held through a port reset %s csr_ack: the tile took the %s value, POOL_MODE reads %08h",
+             held_place(acknowledged), took_new ? "new" : "old", value);
+    if (acknowledged && value != (new_mode & MODE_MASK)) begin
+      fail($sformatf("held write: POOL_MODE reads %08h, expected the written %08h", value, new_mode & MODE_MASK));
+    end
+    if (!acknowledged && took_new && value != 0) begin
+      fail($sformatf("held write: POOL_MODE reads %08h after a core reset that followed the write, which was performed again",
+                     value));
+    end
+    if (!acknowledged && !took_new && value != 0 && value != (new_mode & MODE_MASK)) begin
+      fail($sformatf("held write: POOL_MODE reads %08h, neither 0 nor the written %08h", value, new_mode & MODE_MASK));
+    end
+    pool_mode_shadow = value;
+  endtask
+
+  // SCRATCH read held through a register port reset at the minimum length
+  task automatic held_read_reset(bit acknowledged);
+    logic [31:0] written;
+
+    written = random_word();
+    csr_access(1, ADDR_SCRATCH, written);
+    csr_lock();
+    held_request_reset(0, ADDR_SCRATCH, 0, acknowledged);
+    #(csr_period * CSR_RESET_CYCLES);
+    held_request_release();
+    csr_unlock();
+    if (xfer_rdata != written) begin
+      fail($sformatf("held read: SCRATCH read through a port reset %s csr_ack returned %08h, expected %08h",
+                     held_place(acknowledged), xfer_rdata, written));
+    end
+  endtask
+
   task automatic test_sweep();
     reserved_noise = 1;
     set_traffic(5, 1, 1, 80, 80);
@@ -2082,6 +2247,12 @@ module opu_tb;
     for (int hold = 0; hold < 8; hold++) begin
       held_access_reset(1, hold);
       held_access_reset(0, hold);
+    end
+
+    $display("sweep: csr_req held through a register port reset that falls before and after csr_ack rises");
+    for (int acknowledged = 0; acknowledged < 2; acknowledged++) begin
+      held_write_reset(acknowledged);
+      held_read_reset(acknowledged);
     end
     traffic_on = 0;
     wait_done(100000, "sweep");
