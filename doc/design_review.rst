@@ -45,7 +45,7 @@ Review of the architecture plan
    * - R6
      - ``m_geo`` of a tile starts only after its segmenter ends, and that needs most of the tile's parents accepted on ``m_feat``. A sink that accepts a parent only together with its table entry deadlocks on any tile with more than a few tens of parents.
      - medium
-     - The two outputs are independent, and ``m_feat`` must be accepted without waiting for ``m_geo``. The interface states this rule and the buffer that a pairing sink needs, the parents of a whole tile.
+     - ``m_feat`` never waits for ``m_geo``, and it must be accepted without waiting for ``m_geo``. The interface states this rule and the buffer that a pairing sink needs, the parents of a whole tile.
      - A testbench run that holds ``m_geo_tready`` low for a whole tile while ``m_feat`` is accepted.
    * - R7
      - The top could not meet both spare rules. Its strips and channels met about 66 squares of 25 um, which need 41 to 48 um² of spares, while 3% of its 1,170 um² of cells is 35 um².

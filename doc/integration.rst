@@ -97,7 +97,7 @@ Streams
 
 The block accepts a tile of up to 512 voxels, one a cycle, and with both sinks always ready it takes a 512-voxel tile with fewer than 700 parents every 2,300 cycles or faster. ``s_vox_tready`` can stay low for long periods between tiles.
 
-The two outputs are independent. You must accept ``m_feat`` without waiting for ``m_geo``, because the table entries of a tile leave only after most of its parents have left. A sink that pairs each parent with its table entry must hold the parents of a whole tile. With four levels that is at most 512 + 512 + 512 + 64 = 1,600 parents of 256 bits (50 KiB), since level 4 has at most 64 distinct codes in a tile. Bit 33 of ``m_geo_tdata`` gives the tile parity, which lets the sink check that it pairs the right tiles. Holding either ready input low eventually stops the voxel input, and no data is lost.
+``m_feat`` never waits for ``m_geo``, but the table entries of a tile can wait until most of its parents have left on ``m_feat``, so you must accept ``m_feat`` without waiting for ``m_geo``. A sink that pairs each parent with its table entry must hold the parents of a whole tile. With four levels that is at most 512 + 512 + 512 + 64 = 1,600 parents of 256 bits (50 KiB), since level 4 has at most 64 distinct codes in a tile. Bit 33 of ``m_geo_tdata`` gives the tile parity, which lets the sink check that it pairs the right tiles. Holding either ready input low eventually stops the voxel input, and no data is lost.
 
 Register port
 -------------

@@ -15,7 +15,7 @@ Port           Direction    Description
 ``csr_rst_n``  input        Register port reset, active low, asynchronous assertion.
 =============  ===========  =======================================================
 
-Both clocks must run while their reset is asserted. A reset must be held for at least its minimum length:
+Both clocks must run while their reset is asserted. You may stop ``csr_clk`` while ``csr_req`` and ``csr_ack`` are both low. A reset must be held for at least its minimum length:
 
 =============  ===========================  ===============================================
 Reset          Minimum length               What it clears
@@ -28,7 +28,7 @@ Reset          Minimum length               What it clears
 
 The core minimum covers the two-flop synchronizer, three registered distribution stages and a complete round trip of the register port handshake, so a core reset always leaves that handshake in a defined state.
 
-**Core reset alone.** From the fourth rising edge of ``clk`` after ``rst_n`` falls, ``s_vox_tready``, ``m_feat_tvalid`` and ``m_geo_tvalid`` are low, and they stay low while ``rst_n`` is low. Tiles in flight are discarded without a ``tlast``. All registers return to their reset values. After ``rst_n`` rises, ``s_vox_tready`` rises within 16 ``clk`` cycles, and the first voxel presented starts a new tile with arrival index 0. A register request that is pending or raised during a core reset waits and is performed after the reset. If the core is reset while the register port is waiting for the end of an acknowledged access, the core can perform that same access once more after the reset; because every write is idempotent and no read has a side effect, the registers end in the same state.
+**Core reset alone.** From the fourth rising edge of ``clk`` after ``rst_n`` falls, ``s_vox_tready``, ``m_feat_tvalid`` and ``m_geo_tvalid`` are low, and they stay low while ``rst_n`` is low. Tiles in flight are discarded without a ``tlast``. All registers return to their reset values. After ``rst_n`` rises, ``s_vox_tready`` rises within 16 ``clk`` cycles, and the first voxel presented starts a new tile with arrival index 0. A register request that is pending or raised during a core reset waits and is performed after the reset. ``csr_ack`` then rises no later than 6 ``csr_clk`` cycles after ``rst_n`` rises or after ``csr_req`` rises, whichever is later. If the core is reset while the register port is waiting for the end of an acknowledged access, the core can perform that same access once more after the reset; because every write is idempotent and no read has a side effect, the registers end in the same state.
 
 **Register port reset alone.** From the first ``csr_clk`` edge after ``csr_rst_n`` falls until it rises, ``csr_ack`` is low and ``csr_req`` is ignored. An access in flight when ``csr_rst_n`` falls may or may not be performed, exactly once at most. A requester that is not reset with the port may keep ``csr_req`` high across the reset. ``csr_ack`` then rises after ``csr_rst_n`` rises, the access is still performed at most once, and a read returns the register's value. At power-up, ``csr_req`` must be low for at least one ``csr_clk`` edge while ``csr_rst_n`` is low, because the port clears its access state only then. The stream ports and the core registers are not affected. After ``csr_rst_n`` rises, the next request is performed normally.
 
@@ -107,7 +107,7 @@ Bits of tdata      Field
 
 The octant of a child at level L-1 is bits 2:0 of its code shifted right by 3(L-1). All entries of a tile leave after the tile has been segmented, level 1 first, then level 2 and so on, each in code order.
 
-The two output streams are independent. You must accept ``m_feat`` without waiting for ``m_geo``, because the entries of a tile leave only after most of its parents have left on ``m_feat``. A sink that pairs parents with entries must buffer the parents of a whole tile (at most 512 per level). Holding ``m_feat_tready`` low eventually stops ``s_vox_tready``, and so does holding ``m_geo_tready`` low, but neither output waits for the other.
+``m_feat`` never waits for ``m_geo``, but the entries of a tile can wait until most of its parents have left on ``m_feat``, so you must accept ``m_feat`` without waiting for ``m_geo``. A sink that pairs parents with entries must buffer the parents of a whole tile (at most 512 per level). Holding ``m_feat_tready`` low eventually stops ``s_vox_tready`` and ``m_geo``. Holding ``m_geo_tready`` low eventually stops ``s_vox_tready``, never ``m_feat``.
 
 Both outputs follow AXI4-Stream rules: once ``tvalid`` is high, it stays high, and ``tdata``, ``tuser`` and ``tlast`` stay stable, until the beat is accepted.
 
@@ -135,7 +135,7 @@ All register port signals are timed to ``csr_clk``. An access is a four-phase ha
 1. You raise ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` valid. ``csr_req`` must be low, and ``csr_ack`` low, before a new access starts.
 2. The block samples the address and data in the first ``csr_clk`` cycle in which it sees ``csr_req`` high, performs the access in the core domain and raises ``csr_ack``. For a read, ``csr_rdata`` holds the value while ``csr_ack`` is high.
 3. You lower ``csr_req``. The address and data may change from this point on.
-4. The block lowers ``csr_ack`` after it has seen ``csr_req`` low. ``csr_ack`` never falls while ``csr_req`` is high.
+4. The block lowers ``csr_ack`` within 4 ``csr_clk`` cycles after ``csr_req`` falls. Outside a register port reset, ``csr_ack`` never falls while ``csr_req`` is high.
 
 An access takes 5 to 6 ``csr_clk`` cycles from ``csr_req`` to ``csr_ack``. Addresses that are not listed read 0 and ignore writes.
 
@@ -149,13 +149,13 @@ Addr    Name             Access  Reset       Description
 0x01    POOL_MODE        RW      0x00000000  Bit L-1 selects the mean (1) or the maximum (0) at level L. Bits 31:LEVELS read 0.
 0x02    STATUS           RO      0x00000000  Bit 0 TILE_ACTIVE, bit 1 GATHER0_BUSY, bit 2 GATHER1_BUSY. Bit 8 reads 0 in A0 and is OVERSIZE in B1, which a write of 1 to the bit clears (see Revision B1). Other bits read 0.
 0x03    TILE_COUNT       RO      0x00000000  Tiles whose ``m_feat`` beat with ``tlast`` has been accepted, modulo 2^32.
-0x04    VOXEL_COUNT      RO      0x00000000  Voxels accepted and kept, modulo 2^32.
+0x04    VOXEL_COUNT      RO      0x00000000  Voxels accepted with an arrival index below 512, duplicates included, modulo 2^32.
 0x05    DROP_COUNT       RO      0x00000000  Voxels accepted and dropped for an arrival index of 512 or more, modulo 2^32.
 0x06    PARENT_COUNT     RO      0x00000000  ``m_feat`` beats accepted, modulo 2^32.
 0x07    SCRATCH          RW      0x00000000  No effect on the block.
 ======  ===============  ======  ==========  ======================================================
 
-TILE_ACTIVE is set while any accepted voxel belongs to a tile whose ``m_feat`` tlast beat or ``m_geo`` tlast beat has not yet been accepted. GATHER0_BUSY and GATHER1_BUSY show the two feature buffers of each slice. A buffer becomes busy when the first voxel of a tile is written into it, which is no later than the acceptance of the tile's third voxel, and it becomes free when every slice has sent the tile's last parent, which is no later than 16 cycles after the tile's ``m_feat`` tlast beat is accepted. Tiles use the buffers alternately, starting with buffer 0 after a core reset.
+TILE_ACTIVE is set while any accepted voxel belongs to a tile whose ``m_feat`` tlast beat or ``m_geo`` tlast beat has not yet been accepted. GATHER0_BUSY and GATHER1_BUSY show the two feature buffers of each slice. A buffer becomes busy when the first voxel of a tile is written into it, which is no later than the acceptance of the tile's third voxel or, in a tile of one or two voxels, before its first parent leaves on ``m_feat``, and it becomes free when every slice has sent the tile's last parent, which is no later than 16 cycles after the tile's ``m_feat`` tlast beat is accepted. Tiles use the buffers alternately, starting with buffer 0 after a core reset.
 
 Where requests meet
 -------------------
