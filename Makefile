@@ -320,11 +320,16 @@ signoff-own-checks: build-opu_top
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks-selftest || echo own-checks-selftest >> $(SIGNOFF_FAILED)
 
+# B1's flat timing, as soon as B1's top is built
+.PHONY: signoff-own-checks-b1
+signoff-own-checks-b1: build-opu_top_b1
+	$(MAKE) --no-print-directory check-flat-timing-b1 || echo check-flat-timing-b1 >> $(SIGNOFF_FAILED)
+
 # Every level of both revisions to GDS and sign-off, the own checks with their self-tests, the B1 layer
 # check, and the hand-off views
 signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -j 4 signoff-opu_top signoff-opu_top_b1 signoff-own-checks
+	$(MAKE) --no-print-directory -j 5 signoff-opu_top signoff-opu_top_b1 signoff-own-checks signoff-own-checks-b1
 	status=0; \
 	for target in check-b1-layers check-b1-layers-selftest handoff; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
@@ -412,7 +417,7 @@ test-early-%:
 
 # Project checks that sign-off does not make, each with a self-test on a bad input
 CHECKS_DIR ?= build/checks
-.PHONY: own-checks own-checks-selftest check-fourstate check-slvt-share check-flat-timing check-scan-shift \
+.PHONY: own-checks own-checks-selftest check-fourstate check-slvt-share check-flat-timing check-flat-timing-b1 check-scan-shift \
   check-fourstate-selftest check-slvt-share-selftest check-flat-timing-selftest check-scan-shift-selftest \
   check-layout check-layout-selftest
 
@@ -424,6 +429,11 @@ check-slvt-share:
 
 check-flat-timing:
 	OUT=$(CHECKS_DIR)/flat_timing THREADS=$(THREADS) scripts/flat_timing
+
+# B1 with its own slice and top, and A0's geometry, which B1 leaves as it is
+check-flat-timing-b1:
+	OUT=$(CHECKS_DIR)/flat_timing_b1 SLICE_DIR=$(B1_ROOT)/opu_slice_b1 TOP_DIR=$(B1_ROOT)/opu_top_b1 \
+	  GEOMETRY_DIR=$(B1_A0_ROOT)/opu_geometry THREADS=$(THREADS) scripts/flat_timing
 
 check-scan-shift:
 	$(PYTHON) scripts/scan_shift --work $(CHECKS_DIR)/scan_shift

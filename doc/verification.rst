@@ -127,7 +127,8 @@ Check                       What it does                                        
                             after reset
 ``make check-slvt-share``   counts SLVT cells of each level's newest database (at most 32%)     a netlist over the limit
 ``make check-flat-timing``  reads every level's final netlist and SPEF into one ``sta``          geometry's SPEF with one net in fifty removed
-                            session and times setup at SS and hold at FF in both modes
+                            session and times setup at SS and hold at SS and FF in both modes;
+                            ``make check-flat-timing-b1`` does the same with B1's slice and top
 ``make check-scan-shift``   shifts random patterns through every chain of the top's final       a broken chain and a flop held in capture
                             netlist with the partitions' netlists linked
 ``make check-layout``       partition sizes against the floorplan table, the top's outline      a database with deleted spares, a widened
