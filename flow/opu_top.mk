@@ -7,9 +7,9 @@ ROUTING_LAYERS = M2 M7
 # Clock wires keep to the upper layers, where the strips' cells leave them room
 ROUTING_CLOCK_LAYERS = M4 M7
 # Threads of every stage and of detailed route: a placer's or router's result depends on its thread count
-# (run R38)
+# (run R38). The routing stages run after the partitions are built, so they take more of the cores.
 THREADS = 8
-ROUTE_THREADS = 8
+ROUTE_THREADS = 12
 
 # synthesis
 SYNTH_PLANNED_CELLS = 18000

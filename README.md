@@ -73,8 +73,8 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverag
 
 To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_geometry`, `opu_top`), or `make place-all`; `make final LEVEL=...` goes on to the GDS. Between detailed route and fill, a repair stage extracts the routed wires in a session of its own and, where a level misses its setup or hold margin or a slew limit, repairs the paths; a partition then routes only the nets that the repair changed, among its own wires, and the top routes every signal net again (`ROUTE_ECO_REROUTE`). Before its repair, the stage at the top splits every net with more than 8 loads on a setup path under 60 ps, by position, behind one buffer per group (`flow/split_loads.tcl`, `ROUTE_ECO_SPLIT_*`), since flat timing counts the ports' budgets from a later reference than the top's own timing (finding D17). A level that meets its margins passes through unchanged. A level may name pins and inputs whose setup paths get faster threshold-voltage flavours on the filled database (`FINAL_VT_SWAP_THROUGH`, `FINAL_VT_SWAP_FROM`): the swap stage finds the list on the level's own routed wires (`flow/vt_swap_list.tcl`, written to `build/LEVEL/5_4_swap.list`) and applies it; each swap keeps the cell's size and pins, so no wire moves. B1's route stage keeps A0's clock wires and routes every signal net again (`ECO_ROUTE_KEEP_WIRES`).
 
-`make signoff` builds every level of A0 to GDS, the partitions side by side, and signs off each level as soon as it is built. It runs the own checks (`make own-checks`, with their bad-input self-tests in `make own-checks-selftest`) as soon as A0's top is built, and beside them applies the two B1 changes to A0's routed slice and top (`make b1-all`) and signs off B1; then it runs the B1 layer check (`make check-b1-layers`, with `check-b1-layers-selftest`) and the hand-off (`make handoff`). `SIGNOFF_FLAGS` passes options to every sign-off run: a release runs `make signoff SIGNOFF_FLAGS=--release`, whose runs compare their figures with `runs/signoff.csv` (a run of its own with `--record` writes them), and `SIGNOFF_JOBS` (default `THREADS`) sets each sign-off run's cores. The whole run takes longer than eight hours on 15 cores; given again in the same clone after a stop, the same command goes on from the last finished stage and makes every sign-off run again. The own checks are the four-state run, the SLVT share, flat timing across the hierarchy, the scan shift through every chain and the layout target check (`make check-layout LEVEL=...`: partition sizes, outline, channels, utilization and spares). The constraints set no slew limit on clock paths, so no own clock slew script is needed; sign-off measures the clock-pin slew.
+`make signoff` builds every level of A0 to GDS, the partitions side by side, and signs off each level as soon as it is built. It runs the own checks (`make own-checks`, with their bad-input self-tests in `make own-checks-selftest`) as soon as A0's top is built, and beside them applies the two B1 changes to A0's routed slice and top (`make b1-all`) and signs off B1; then it runs the B1 layer check (`make check-b1-layers`, with `check-b1-layers-selftest`) and the hand-off (`make handoff`). `SIGNOFF_FLAGS` passes options to every sign-off run: a release runs `make signoff SIGNOFF_FLAGS=--release`, whose runs compare their figures with `runs/signoff.csv` (a run of its own with `--record` writes them), and `SIGNOFF_JOBS` (default `THREADS`) sets each sign-off run's cores. The whole run takes longer than eight hours on 15 cores; given again in the same clone after a stop, the same command goes on from the last finished stage and makes every sign-off run again. As soon as B1's top is built, it also runs flat timing on B1 (`make check-flat-timing-b1`). The own checks are the four-state run, the SLVT share, flat timing across the hierarchy (setup at SS, hold at SS and FF, in both modes), the scan shift through every chain and the layout target check (`make check-layout LEVEL=...`: partition sizes, outline, channels, utilization and spares). The constraints set no slew limit on clock paths, so no own clock slew script is needed; sign-off measures the clock-pin slew.
 
 B1's sources are the frozen sources with the patches in `eco/` applied to a copy in `build/b1/tree` (`make b1-tree`); `make b1-test` runs the model's tests and the B1 bench there. `make handoff` writes the views of both revisions to `build/handoff/A0` and `build/handoff/B1`, as the integration notes describe.
 
-Stages restart from the one whose inputs changed, judged by content. `THREADS` (default 4) sets the thread count of each tool, and `ROUTE_THREADS` (default 7) that of detailed route. A placer's or router's result depends on its thread count, so a level pins the counts that its signed-off run used: the top runs every stage at 8 (`flow/opu_top.mk`), and B1's slice route runs at 6 (`B1_ROUTE_THREADS` in `flow/opu_slice.mk`). Give no `THREADS` on make's command line for a build, since it would override them.
+Stages restart from the one whose inputs changed, judged by content. `THREADS` (default 4) sets the thread count of each tool, and `ROUTE_THREADS` (default 7) that of detailed route. A placer's or router's result depends on its thread count, so a level pins the counts that its signed-off run used: the top runs every stage at 8, and detailed route and the repair stage at 12 (`flow/opu_top.mk`), and B1's slice route runs at 6 (`B1_ROUTE_THREADS` in `flow/opu_slice.mk`). Give no `THREADS` on make's command line for a build, since it would override them.
