@@ -15,7 +15,9 @@ FLOORPLAN_CORE_MARGIN = 0.27
 FLOORPLAN_UTILIZATION_PCT = 52
 FLOORPLAN_HALO = 2
 FLOORPLAN_CHANNEL_MIN = 10
-FLOORPLAN_SPARE_PCT = 2.5
+# Spares are counted at placement, and the cells grow by about 14% to the final database, so 3% here ends
+# near 2.6% of the final cells; 2.5% gave three sets a square and 1.97% at the end
+FLOORPLAN_SPARE_PCT = 3.0
 FLOORPLAN_EXPECTED_BUFFERS = 2600
 FLOORPLAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 FLOORPLAN_TAP_DISTANCE = 25
@@ -94,7 +96,10 @@ ROUTE_REPAIR = 1
 ROUTE_ALLOW_CONGESTION = 0
 ROUTE_END_ITERATION = 10
 ROUTE_ECO_SETUP_MARGIN = 5
+# The repair starts below 0 ps and aims 5 ps above, since routing the changed nets again moves the repaired
+# paths: aimed at 0 ps, a path into key buffer B's write data came back at -0.1 ps at FF
 ROUTE_ECO_HOLD_MARGIN = 0
+ROUTE_ECO_HOLD_TARGET = 5
 # Nets that the repair routes again: those it changed, or all
 ROUTE_ECO_REROUTE = changed
 ROUTE_CLOCK_NDR = 0
