@@ -100,8 +100,9 @@ ROUTE_ECO_SETUP_MARGIN = 5
 # paths: aimed at 0 ps, a path into key buffer B's write data came back at -0.1 ps at FF
 ROUTE_ECO_HOLD_MARGIN = 0
 ROUTE_ECO_HOLD_TARGET = 5
-# Nets that the repair routes again: those it changed, or all
-ROUTE_ECO_REROUTE = changed
+# Nets that the repair routes again: all signal nets, since legalizing three slew buffers moved routed cells
+# under other nets' wires, and the route among those wires stopped on a scan pin without access (DRT-1231)
+ROUTE_ECO_REROUTE = all
 ROUTE_CLOCK_NDR = 0
 
 # fill
