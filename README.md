@@ -6,19 +6,30 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run R45, started at commit 4867ad6; the clone moved at 07:00, before any sign-off run, to commit 131cdba, which changes only `runs/signoff.csv` and `signoff/pending`) ended with exit status 0 after 8 h 15 min: **SIGNOFF PASS** with `--release` at opu_slice, opu_geometry and opu_top in A0, and at opu_slice and opu_top in B1. Every own check passed on its netlists, and the B1 layer check and `make handoff` ran in the same command (`runs/R45_b1_record_and_clean_build.rst`). Clean A0 top: setup +41.7 ps at SS, hold +9.0 ps at FF; clean B1 top: setup +54.0 ps, hold +4.5 ps; flat timing func setup +23.2 ps, hold +1.9 ps. The table below still gives the figures of runs R44 and R45's first part. Release 1.0 is not cut: no commit names these figures as the release yet.
+**Not signed off at this commit.** The RTL of geometry and of the top changed after run R45, so the layouts that runs R44 and R45 signed off no longer match the sources. Run R46 builds both levels again, with B1's two changes on the new A0 top, and signs off every level of both revisions (`make signoff SIGNOFF_FLAGS=--record`, started at commit f966cde). It had not ended at this commit. The slice's sources did not change, and run R46 built it again with the same final figures as run R45.
+
+The changes since run R45:
+
+* Geometry sends one command per distinct code, so duplicate codes take no command queue entry. A legal tile of 699 parents whose last 300 keys repeat one code took 2,324 cycles a tile, and the sustained workload now contains it (2,121 cycles a tile with the change; 2,297 cycles for the workload's worst tile).
+* The register port performs an access whose `csr_req` stays high through a register port reset at most once. In B1 a held clearing write to STATUS was performed twice.
+* Flat timing times hold at SS as well as at FF, and `make signoff` also runs it on B1's slice and top.
+* Geometry's spares are counted for 3% at placement (the changed RTL left 1.97% at the end), and its repair stage routes every signal net again. The top routes at 12 threads.
+
+The table gives the figures of runs R44 and R45, made on the RTL before these changes. Run R46 replaces them.
 
 | Level | A0 | B1 |
 |---|---|---|
-| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, runs R43, R44 and R45's clean build, which made the same layout; the same figures as runs R35, R40 and R41): setup +135.2 ps, hold +8.2 ps | **SIGNOFF PASS** with `--release` (30 passed, runs R43 and R44, the frozen check among them): setup +136.0 ps, hold +4.5 ps; only routing and via layers differ from A0 |
-| `opu_geometry` | **SIGNOFF PASS** with `--release` (29 passed, runs R43, R44 and R45's clean build, which made the same layout; as in run R41): setup +27.5 ps, hold +1.3 ps, no router marker | the same layout as A0 (no change in B1) |
-| `opu_top` | **SIGNOFF PASS** with `--release` (31 passed, run R44, the lock, faults and record items among them): setup +41.5 ps at SS, hold +7.5 ps at FF (+10.6 ps at SS, +16.9 ps at TT), clock-pin slew at most 49.0 ps, port skew at most 33.3 ps, IR drop 0.83%, DRC (185 of 924 windows sampled), LVS and the level check pass | B1's top from run R44's A0: **SIGNOFF PASS** with `--release` (31 passed, run R45, the frozen, clocks and record items among them): setup +54.0 ps at SS, hold +2.8 ps at SS (+4.0 ps at TT, +6.0 ps at FF), clock-pin slew at most 52.8 ps (run R41: 65.3 ps), port skew at most 35.2 ps, IR drop 0.83%; only routing and via layers differ from A0 |
+| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, run R45): setup +135.2 ps, hold +8.2 ps; run R46 made the same layout | **SIGNOFF PASS** with `--release` (30 passed, run R45): setup +136.0 ps, hold +4.5 ps |
+| `opu_geometry` | previous RTL: **SIGNOFF PASS** with `--release` (29 passed, run R45): setup +27.5 ps, hold +1.3 ps; the changed RTL is in run R46 | the same layout as A0 |
+| `opu_top` | previous RTL: **SIGNOFF PASS** with `--release` (run R45): setup +41.7 ps at SS, hold +9.0 ps at FF; the changed RTL is in run R46 | previous RTL: **SIGNOFF PASS** with `--release` (run R45): setup +54.0 ps, hold +4.5 ps |
 
 What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R44: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17), B1's swap stage (D19), B1's clock-pin slew (D20), the hold on lane 3's registered ready (D21) and B1's top record (run R45). In run R45's clean build the partitions ran the changed repair-stage script and came out the same as run R43's: the same final netlists, DEF and SPEF but for the date line. On A0's final netlists of run R44 every own check passes: flat timing (func setup +22.8 ps at SS, hold +1.9 ps at FF; shift setup +868.4 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check at every level (the top: 59 of 59 spare squares, 2.44% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. On run R44's GDS the B1 layer check passes both levels (only routing and via layers differ) and its self-test passes, and `make handoff` wrote the 13 views of each revision.
 
 What is open:
 
-* Release 1.0 is not cut. The clean `make signoff` of run R45 passed (above), but the README's table has not yet been moved to its figures, and no release commit names them.
+* Sign-off of the changed RTL: run R46 (above) has not ended at this commit, so neither revision is signed off, and release 1.0 is not cut.
+* The register port clears its access state in a reset only while `csr_req` is low, so at power-up `csr_req` must be low for at least one `csr_clk` edge while `csr_rst_n` is low (the interface states this).
+* `cmd_drop` is always 0 since geometry sends one command per code, so the slices' logic for dropped keys is never used; a mutant there cannot be caught at the top.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
 * The hold mending after the clock tree and global route repairs reads its margin in the wrong time unit and mends only pins below about 0 ps (D18, low); the routed repair and sign-off judge hold on the extracted wires.
 
