@@ -103,6 +103,9 @@ ROUTE_ECO_HOLD_TARGET = 5
 # Nets that the repair routes again: all signal nets, since legalizing three slew buffers moved routed cells
 # under other nets' wires, and the route among those wires stopped on a scan pin without access (DRT-1231)
 ROUTE_ECO_REROUTE = all
+# That route left three markers at a level table's read data pin after 10 iterations, and three rounds on the
+# marked nets alone kept them, so it runs to 30 iterations; the router stops where no marker is left
+ROUTE_ECO_END_ITERATION = 30
 ROUTE_CLOCK_NDR = 0
 
 # fill
