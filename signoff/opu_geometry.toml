@@ -48,6 +48,11 @@ reason = "scan flops are swapped in before placement and the chains are stitched
 name = "fakeram_256x64"
 
 [[allow]]
+what = "constant_output"
+names = ["cmd_drop"]
+reason = "the segmenter sends one command per distinct code, every one for a kept key, so the drop flag of the command port is always 0; the port stays because the slice's command port has it"
+
+[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "every level has the same test ports; a partition has no reset synchronizer or test mux, so nothing inside reads test_mode, and its clock gates take scan_en as test enable"
