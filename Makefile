@@ -183,7 +183,7 @@ $(B)/stamps/route_eco: $(B)/5_2_route.odb FORCE
 	$(call stamp,ROUTE_ECO_% ROUTE_END_ITERATION CTS_HOLD_CELLS ROUTING_LAYERS ROUTING_CLOCK_LAYERS DONT_USE,flow/route_eco.tcl flow/split_loads.tcl flow/extract.tcl flow/regions.tcl flow/common.tcl $< $(SDC_FILES) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
 
 $(B)/5_2_eco.odb: private THREADS = $(ROUTE_THREADS)
-$(B)/5_2_eco.odb: private ROUTE_END_ITERATION = $(or $(ROUTE_ECO_END_ITERATION),$(ROUTE_END_ITERATION))
+$(B)/5_2_eco.odb: private ROUTE_END_ITERATION := $(or $(ROUTE_ECO_END_ITERATION),$(ROUTE_END_ITERATION))
 $(B)/5_2_eco.odb: $(B)/stamps/route_eco
 	$(call openroad_stage,$(B)/5_2_route.odb,route_eco)
 
