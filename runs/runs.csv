@@ -78,3 +78,9 @@ R45,opu_top_b1,sign-off --record on R44's layout (PASS; writes the record),integ
 R45,opu_top_b1,sign-off --release on R44's layout (PASS),integrated,54.0,0.0,2.8,0,0,21893,3489.8,,477,R45_b1_record_and_clean_build.rst
 R45,opu_geometry,clean make signoff: rebuilt from RTL; sign-off --release (PASS; same DEF as R43),integrated,27.5,0.0,1.3,0,0,26487,4273.0,50.52,1131,R45_b1_record_and_clean_build.rst
 R45,opu_slice,clean make signoff: rebuilt from RTL; sign-off --release (PASS; same DEF as R43),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R45_b1_record_and_clean_build.rst
+R46,opu_slice,make signoff --record: rebuilt from unchanged RTL; sign-off (PASS; same figures as R45),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R46_duplicates_port_reset_and_flat_hold.rst
+R46,opu_slice_b1,make signoff --record: B1 change on R46's slice; sign-off (PASS),integrated,136.0,0.0,4.5,0,0,,,,,R46_duplicates_port_reset_and_flat_hold.rst
+R46,opu_geometry,first build from the changed RTL (FAIL: layout check spare share 1.97%; flow hold -0.1 ps),integrated,89.4,0.0,-0.1,0,0,25382,4039.0,49.16,,R46_duplicates_port_reset_and_flat_hold.rst
+R46,opu_geometry,second build: repair stage route (FAIL: DRT-1231 pin without access after the slew repair),integrated,81.7,0.0,1.4,0,,,,,,R46_duplicates_port_reset_and_flat_hold.rst
+R46,opu_geometry,third build: full reroute in the repair stage (FAIL: 3 markers at 10 iterations),integrated,,,,0,3,,,,,R46_duplicates_port_reset_and_flat_hold.rst
+R46,opu_geometry,final flow report: full reroute to 30 iterations; sign-off (FAIL: structure item alone; cmd_drop constant),integrated,99.4,0.0,0.8,0,0,25698,4067.6,49.32,,R46_duplicates_port_reset_and_flat_hold.rst

@@ -1,0 +1,91 @@
+R46: one command per code, the held register access, and flat timing at SS and on B1
+======================================================================================
+
+Run R46 builds geometry and the top again from changed RTL, applies B1's two changes to the new A0
+slice and top, and signs off every level of both revisions. It ran in a new build folder on a new
+machine, from commit f966cde, as ``make signoff SIGNOFF_FLAGS=--record``, after the partitions had been
+built by ``make LEVEL=... final views`` from the same sources.
+
+The changes
+-----------
+
+Tile rate. A 512-voxel tile of 699 parents whose first 212 keys close every parent and whose other 300
+keys repeat the last code ran at 2,324 cycles a tile. The segmenter pushed one command for every key, so
+the duplicates filled the 256-entry command queue while the slices were still sending the parents of the
+first keys. The segmenter now pushes one command per distinct code, from the last key of the code, with
+the index of the kept key. A key that pushes none gives its queue reservation back at the segment stage.
+The model follows the RTL, and its search over tiles with and without duplicate codes finds no tile under
+700 parents above 2,300 cycles at 256 entries.
+
+==========================================  ==================  ==================
+Sustained workload with two copies of       Old RTL             New RTL
+the tile, top-level bench
+==========================================  ==================  ==================
+Largest tile period (``bench_tile_cycles``)  2,324 cycles        2,297 cycles
+Periods after the copies                    2,324 cycles        2,121 cycles
+Sign-off's goals item                       fail (at most 2,300)  pass
+==========================================  ==================  ==================
+
+The bench itself prints the figure, and sign-off's goals item judges it against the specification.
+
+Register port reset. The port reset cleared the handshake state, so a ``csr_req`` held high through the
+reset started the same access again after the release. A new ``access_done`` flop holds the handshake
+state, and the reset clears it and ``request_level`` only while ``csr_req`` is low. With the old port the
+new sweep tests fail in A0 (seeds 8 and 10: the held write performed again after a core reset) and the
+B1 bench fails its registers and sweep runs (OVERSIZE read 0, expected 1). With the mend both benches pass
+16 of 16, and the top's mutants item catches 30 of 30 and 19 of 20 in control logic.
+
+Flat timing. ``scripts/flat_timing`` now times hold at SS as well as at FF, in both modes, and
+``make check-flat-timing-b1`` runs it on B1's slice and top inside ``make signoff``.
+
+Geometry's first build
+----------------------
+
+Geometry built from the changed RTL has about 1,100 fewer cells (25,382 against 26,487). Its first build
+missed two targets:
+
+========================================  ================================
+First build of geometry                   Figure
+========================================  ================================
+Spare share (layout check)                FAIL 1.97%: 79.6 of 4,039.0 um²
+Spare sets in each 25 um square           3 (round of 3.35)
+Hold at FF (flow report)                  -0.1 ps into ``u_key_b.u_bank1.u_ram/wd_in[10]``
+Setup at SS (flow report)                 +89.4 ps
+========================================  ================================
+
+The spare target is counted on the placed cells, which grow by about 14% to the final database, so
+geometry now counts it for 3%, four sets a square. The routed repair had aimed hold at its 0 ps margin,
+and routing the changed nets again left -0.1 ps, so it now aims 5 ps above.
+
+The second build had four slew violations after detailed route. The repair buffered them, legalizing moved
+routed cells by up to 5.4 um, and the route of the changed nets among the other wires stopped::
+
+    [ERROR DRT-1231] Pin u_sort.u_histogram.counts\[118\]_reg/SI does not have access point
+
+Geometry's repair stage now routes every signal net again, as the top's does, and keeps the clock wires.
+The repair stage's route, from scratch with the clock wires kept, then left three markers at a level
+table's read data pin after 10 iterations, and the three rounds on the marked nets alone kept them::
+
+    violation type: Short
+        srcs: net:g_level\[1\].u_table.rdata_bank1\[33\] net:VDD
+        bbox = (74.1010, 83.1840) - (74.2480, 83.2080) on Layer M4
+
+Geometry's repair stage now routes to 30 iterations (``ROUTE_ECO_END_ITERATION``), and its route ended
+with no marker.
+
+=====================================  ==================  ==================  ==================
+Geometry, flow report                  Run R45             R46, first build    R46, final
+=====================================  ==================  ==================  ==================
+Cells (taps in, fill out)              26,487              25,382              25,698
+Cell area                              4,273.0 um²         4,039.0 um²         4,067.6 um²
+Utilization                            50.52%              49.16%              49.32%
+Spare share, squares                   2.48%, 35 of 35     1.97%, 35 of 35     2.61%, 35 of 35
+Setup at SS / hold at FF               +27.5 / +1.3 ps     +89.4 / -0.1 ps     +99.4 / +0.8 ps
+Router markers                         0                   0                   0
+=====================================  ==================  ==================  ==================
+
+Run R45's column gives sign-off's timing, the others the flow's own report.
+
+Geometry's sign-off in the make run failed one item: ``structure``, with ``1 constant outputs not listed
+under [[allow]] what = "constant_output": cmd_drop``. The port is now listed with its reason, and a
+sign-off run of its own followed.

@@ -6,7 +6,12 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-**Not signed off at this commit.** The RTL of geometry and of the top changed after run R45, so the layouts that runs R44 and R45 signed off no longer match the sources. Run R46 builds both levels again, with B1's two changes on the new A0 top, and signs off every level of both revisions (`make signoff SIGNOFF_FLAGS=--record`, started at commit f966cde). It had not ended at this commit. The slice's sources did not change, and run R46 built it again with the same final figures as run R45.
+**Not signed off at this commit.** The RTL of geometry and of the top changed after run R45, so the layouts that runs R44 and R45 signed off no longer match the sources. Run R46 builds both levels again, with B1's two changes on the new A0 top, and signs off every level of both revisions with `make signoff SIGNOFF_FLAGS=--record` (`runs/R46_duplicates_port_reset_and_flat_hold.rst`). At this commit it has shown:
+
+* `opu_slice`: built again from unchanged sources with the same final figures as run R45 (setup +135.2 ps, hold +8.2 ps, 24,025 cells), **SIGNOFF PASS** (28 passed, commit f966cde).
+* `opu_slice_b1`: **SIGNOFF PASS** (29 passed, commit f966cde): setup +136.0 ps, hold +4.5 ps.
+* `opu_geometry`: built again after three fixes to its flow (spares, repair route, iteration limit): flow setup +99.4 ps, hold +0.8 ps, 25,698 cells, spare share 2.61%, no router marker. Its sign-off failed one item, `structure`, on the constant `cmd_drop`; the port is now listed, and the sign-off has not been made again at this commit.
+* `opu_top`: in its repair stage (routed: setup -2.7 ps, hold -4.3 ps before repair; 824 hold buffers), not yet signed off. B1's top, the own checks and flat timing on both revisions wait for it.
 
 The changes since run R45:
 
