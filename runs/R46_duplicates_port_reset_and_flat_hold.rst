@@ -89,3 +89,17 @@ Run R45's column gives sign-off's timing, the others the flow's own report.
 Geometry's sign-off in the make run failed one item: ``structure``, with ``1 constant outputs not listed
 under [[allow]] what = "constant_output": cmd_drop``. The port is now listed with its reason, and a
 sign-off run of its own followed.
+
+Sign-off of the partitions
+--------------------------
+
+=============  ===========================  ===============================================================
+Level          ``--record`` sign-off        Figures
+=============  ===========================  ===============================================================
+opu_slice      SIGNOFF PASS, 28 passed      setup +135.2 ps, hold +8.2 ps, 24.2 mW (the same layout as R45)
+opu_slice_b1   SIGNOFF PASS, 29 passed      setup +136.0 ps, hold +4.5 ps
+opu_geometry   SIGNOFF PASS, 28 passed      setup +99.4 ps at SS, hold +0.8 ps at FF (+19.6 ps at SS),
+                                            IR drop 0.51%, 58.7 mW, mutants 96.7% and 100% in control
+=============  ===========================  ===============================================================
+
+Power and IR drop rest on the SRAM macros' typical-only views and are estimates.

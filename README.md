@@ -10,7 +10,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 * `opu_slice`: built again from unchanged sources with the same final figures as run R45 (setup +135.2 ps, hold +8.2 ps, 24,025 cells), **SIGNOFF PASS** (28 passed, commit f966cde).
 * `opu_slice_b1`: **SIGNOFF PASS** (29 passed, commit f966cde): setup +136.0 ps, hold +4.5 ps.
-* `opu_geometry`: built again after three fixes to its flow (spares, repair route, iteration limit): flow setup +99.4 ps, hold +0.8 ps, 25,698 cells, spare share 2.61%, no router marker. Its sign-off failed one item, `structure`, on the constant `cmd_drop`; the port is now listed, and the sign-off has not been made again at this commit.
+* `opu_geometry`: built again after three fixes to its flow (spares, repair route, iteration limit), **SIGNOFF PASS** (28 passed, commit b549db2): setup +99.4 ps at SS, hold +0.8 ps at FF (+19.6 ps at SS), 25,698 cells, spare share 2.61%, no router marker, IR drop 0.51%, 58.7 mW (estimate). A first sign-off had failed one item, `structure`, on the constant `cmd_drop`, which is now listed.
 * `opu_top`: in its repair stage (routed: setup -2.7 ps, hold -4.3 ps before repair; 824 hold buffers), not yet signed off. B1's top, the own checks and flat timing on both revisions wait for it.
 
 The changes since run R45:
