@@ -179,8 +179,10 @@ REPORT_IMAGE_WIDTH = 1200
 # R39): in the flow's timing, their worst setup went from +24.9 to above +47.8 ps, and their worst hold at FF
 # stayed +15.3 ps. Lane 3's AO21 joins them, since the delay cell on lane 3's registered ready (finding D21)
 # joins the ready net that feeds it, and the route after the first try of that cell left lane 3's output
-# data registers 16.5 ps short of setup. The pins are the AO21s' outputs, named by synthesis
-FINAL_VT_SWAP_THROUGH = _18588_/Y _17603_/Y _18068_/Y
+# data registers 16.5 ps short of setup. The pins are the outputs of lanes 1, 0 and 3's AO21s, named by
+# synthesis, so they must be found again whenever the top's RTL changes (the AO21 with m_feat_tready on B
+# whose loads reach the lane's m_feat_tdata registers)
+FINAL_VT_SWAP_THROUGH = _18581_/Y _17695_/Y _18076_/Y
 FINAL_VT_SWAP_SLACK_PS = 45
 FINAL_VT_SWAP_FROM = s_vox_tvalid s_vox_tdata s_vox_tlast
 FINAL_VT_SWAP_FROM_SLACK_PS = 45
