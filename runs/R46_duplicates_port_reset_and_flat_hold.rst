@@ -103,3 +103,31 @@ opu_geometry   SIGNOFF PASS, 28 passed      setup +99.4 ps at SS, hold +0.8 ps a
 =============  ===========================  ===============================================================
 
 Power and IR drop rest on the SRAM macros' typical-only views and are estimates.
+
+The top
+-------
+
+The top was synthesized from the changed RTL at 8 threads and routed at 12. Its first try stopped at the
+swap stage, which names the ready input's AO21 gates by their synthesis names::
+
+    [WARNING STA-0363] pin '_18588_/Y' not found.
+    build/opu_top/logs/swap_list.log: a constraint names an object that does not exist
+
+The AO21s whose B input is ``m_feat_tready`` and whose loads reach each lane's ``m_feat_tdata`` registers
+are now ``_18581_`` (lane 1), ``_17695_`` (lane 0) and ``_18076_`` (lane 3). The names must be found again
+whenever the top's RTL changes.
+
+=========================================  ===============  ===============
+The top, flow figures                       Run R45          Run R46
+=========================================  ===============  ===============
+Mirrored cells in the clock tree stage      7,376            7,544
+Setup at SS / hold at FF, global route      n/a              +0.8 / +2.5 ps
+Routed, before the repair                   +15.2 / -13.1    -2.7 / -4.3 ps
+Hold buffers in the repair stage            361              824
+Split buffers                               34               34
+After the repair (extracted)                n/a              +42.3 / +12.7 ps
+Setup at SS, final (flow)                   +44.7 ps         +43.1 ps
+Hold at FF, final (flow)                    +8.7 ps          +12.8 ps
+Cells, cell area                            21,883, 3,489.1  21,764, 3,482.1
+Router markers                              0                0
+=========================================  ===============  ===============

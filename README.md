@@ -2,7 +2,7 @@
 
 Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and perception SoC. It takes tiles of up to 512 occupied voxels on a 288-bit AXI4-Stream, sorts them by Morton code, and returns for every tile the pooled parents of four octree levels on a 256-bit feature stream and their occupancy tables on a 34-bit stream. It is built in ASAP7 at 1.0 GHz in three levels: `opu_slice` (hardened once, placed four times), `opu_geometry` (hardened) and `opu_top`, with 28 SRAM macros.
 
-![opu_top routed in run R44: four slices and geometry between the south, north and west strips](runs/opu_top_route.png)
+![opu_top routed in run R46: four slices and geometry between the south, north and west strips](runs/opu_top_route.png)
 
 ## Status
 
@@ -11,7 +11,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 * `opu_slice`: built again from unchanged sources with the same final figures as run R45 (setup +135.2 ps, hold +8.2 ps, 24,025 cells), **SIGNOFF PASS** (28 passed, commit f966cde).
 * `opu_slice_b1`: **SIGNOFF PASS** (29 passed, commit f966cde): setup +136.0 ps, hold +4.5 ps.
 * `opu_geometry`: built again after three fixes to its flow (spares, repair route, iteration limit), **SIGNOFF PASS** (28 passed, commit b549db2): setup +99.4 ps at SS, hold +0.8 ps at FF (+19.6 ps at SS), 25,698 cells, spare share 2.61%, no router marker, IR drop 0.51%, 58.7 mW (estimate). A first sign-off had failed one item, `structure`, on the constant `cmd_drop`, which is now listed.
-* `opu_top`: in its repair stage (routed: setup -2.7 ps, hold -4.3 ps before repair; 824 hold buffers), not yet signed off. B1's top, the own checks and flat timing on both revisions wait for it.
+* `opu_top`: built again, flow report setup +43.1 ps at SS, hold +12.8 ps at FF, 21,764 cells, no router marker (824 hold buffers in the repair stage). A first try stopped at the swap stage, whose pins are named by synthesis and had to be found again in the new netlist. Its sign-off, the own checks, B1's top and flat timing on B1 were running at this commit.
 
 The changes since run R45:
 
@@ -58,7 +58,7 @@ Timing, power and drop figures rest on the SRAM macros' typical-only views and a
 | IR drop | 1.0% at the top, 2.0% in a partition | top 0.83% VDD, 0.74% VSS; geometry 0.58% | R44, R37 (sign-off) |
 | B1 bench | every A0 run with B1's expectations, and the directed cases | 16 of 16 items | `make b1-test` |
 
-![opu_geometry routed, run R37, with the level tables hanging from the north edge](runs/opu_geometry_route.png)
+![opu_geometry routed, run R46, with the level tables hanging from the north edge](runs/opu_geometry_route.png)
 
 ## Layout of the repository
 
