@@ -131,3 +131,35 @@ Hold at FF, final (flow)                    +8.7 ps          +12.8 ps
 Cells, cell area                            21,883, 3,489.1  21,764, 3,482.1
 Router markers                              0                0
 =========================================  ===============  ===============
+
+The top's sign-off
+------------------
+
+The first sign-off run of the top failed its crossings item, on the constant that geometry now drives::
+
+    fail unlisted/func: 4 crossings with no [[crossing]] entry: u_geometry.cmd_drop (asynchronous) to
+    u_broadcast.gen_slice[3].command_stage[5]_reg (clk).
+
+The constant is now a listed crossing in both revisions' configurations. The run after it, with
+``--record``, failed the constrained item, for the same cause::
+
+    fail endpoints/func: 4 endpoints are unconstrained: u_broadcast.gen_slice[0].command_stage[5]_reg/D, ...
+
+Geometry's timing view gives ``cmd_drop`` no arc, since the pin is tied, so the top's broadcast registers
+of the drop flag have no launching clock. This is a fault of the mend, not of the tool. It stands in
+``signoff/pending``. The mend is in the top's RTL, where the slices' drop inputs can be tied to 0 without a
+broadcast stage, and it has not been built. The other items of that run that had reported by the end of
+the session passed, among them slack, corners, electrical, equiv, ir and gatesim.
+
+Flat timing on run R46's A0, with the hold at SS added:
+
+==========  =================  ==================  ==================
+Mode        Setup at SS        Hold at SS          Hold at FF
+==========  =================  ==================  ==================
+func        +22.3 ps           +16.6 ps            +0.8 ps
+shift       +793.3 ps          +19.6 ps            +0.8 ps
+==========  =================  ==================  ==================
+
+The four-state run (3 runs) and the SLVT share (3 inputs) passed. B1's top was still in its route stage when
+the session ended, so B1's top sign-off and flat timing on B1 did not run. The hand-off views were not
+written from run R46.

@@ -6,33 +6,26 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-**Not signed off at this commit.** The RTL of geometry and of the top changed after run R45, so the layouts that runs R44 and R45 signed off no longer match the sources. Run R46 builds both levels again, with B1's two changes on the new A0 top, and signs off every level of both revisions with `make signoff SIGNOFF_FLAGS=--record` (`runs/R46_duplicates_port_reset_and_flat_hold.rst`). At this commit it has shown:
-
-* `opu_slice`: built again from unchanged sources with the same final figures as run R45 (setup +135.2 ps, hold +8.2 ps, 24,025 cells), **SIGNOFF PASS** (28 passed, commit f966cde).
-* `opu_slice_b1`: **SIGNOFF PASS** (29 passed, commit f966cde): setup +136.0 ps, hold +4.5 ps.
-* `opu_geometry`: built again after three fixes to its flow (spares, repair route, iteration limit), **SIGNOFF PASS** (28 passed, commit b549db2): setup +99.4 ps at SS, hold +0.8 ps at FF (+19.6 ps at SS), 25,698 cells, spare share 2.61%, no router marker, IR drop 0.51%, 58.7 mW (estimate). A first sign-off had failed one item, `structure`, on the constant `cmd_drop`, which is now listed.
-* `opu_top`: built again, flow report setup +43.1 ps at SS, hold +12.8 ps at FF, 21,764 cells, no router marker (824 hold buffers in the repair stage). A first try stopped at the swap stage, whose pins are named by synthesis and had to be found again in the new netlist. Its sign-off, the own checks, B1's top and flat timing on B1 were running at this commit.
-
-The changes since run R45:
-
-* Geometry sends one command per distinct code, so duplicate codes take no command queue entry. A legal tile of 699 parents whose last 300 keys repeat one code took 2,324 cycles a tile, and the sustained workload now contains it (2,121 cycles a tile with the change; 2,297 cycles for the workload's worst tile).
-* The register port performs an access whose `csr_req` stays high through a register port reset at most once. In B1 a held clearing write to STATUS was performed twice.
-* Flat timing times hold at SS as well as at FF, and `make signoff` also runs it on B1's slice and top.
-* Geometry's spares are counted for 3% at placement (the changed RTL left 1.97% at the end), and its repair stage routes every signal net again. The top routes at 12 threads.
-
-The table gives the figures of runs R44 and R45, made on the RTL before these changes. Run R46 replaces them.
+**Not signed off.** The RTL of geometry and of the top changed after run R45. Run R46 (`runs/R46_duplicates_port_reset_and_flat_hold.rst`, commits f966cde to 7c4443c) built both levels again on a new machine and signed off what it reached before the session ended. The figures below are run R46's unless another run is named.
 
 | Level | A0 | B1 |
 |---|---|---|
-| `opu_slice` | **SIGNOFF PASS** with `--release` (29 passed, run R45): setup +135.2 ps, hold +8.2 ps; run R46 made the same layout | **SIGNOFF PASS** with `--release` (30 passed, run R45): setup +136.0 ps, hold +4.5 ps |
-| `opu_geometry` | previous RTL: **SIGNOFF PASS** with `--release` (29 passed, run R45): setup +27.5 ps, hold +1.3 ps; the changed RTL is in run R46 | the same layout as A0 |
-| `opu_top` | previous RTL: **SIGNOFF PASS** with `--release` (run R45): setup +41.7 ps at SS, hold +9.0 ps at FF; the changed RTL is in run R46 | previous RTL: **SIGNOFF PASS** with `--release` (run R45): setup +54.0 ps, hold +4.5 ps |
+| `opu_slice` | **SIGNOFF PASS** (28 passed): setup +135.2 ps, hold +8.2 ps, 24,025 cells; the same layout as run R45 | **SIGNOFF PASS** (29 passed): setup +136.0 ps, hold +4.5 ps |
+| `opu_geometry` | **SIGNOFF PASS** (28 passed): setup +99.4 ps at SS, hold +0.8 ps at FF (+19.6 ps at SS), 25,698 cells, IR drop 0.51% | the same layout as A0 |
+| `opu_top` | **SIGNOFF FAIL** on the `constrained` item (pending): 4 unconstrained endpoints, the broadcast registers of geometry's constant `cmd_drop`. Flow: setup +43.1 ps at SS, hold +12.8 ps at FF, 21,764 cells, no router marker | not signed off: B1's top on run R46's A0 top was still routing when the run stopped (pending) |
+
+What changed since run R45, and what it gained:
+
+* Geometry sends one command per distinct code, so duplicate codes take no command queue entry. A legal tile of 699 parents whose last 300 keys repeat one code took 2,324 cycles a tile. The sustained workload now contains it and measures 2,297 cycles for its worst tile, and 2,121 after the copies.
+* The register port performs an access whose `csr_req` stays high through a register port reset at most once. In B1 a held clearing write to STATUS was performed twice.
+* Flat timing times hold at SS as well as at FF, and `make signoff` runs it on B1's slice and top too. On run R46's A0 it passes: func setup +22.3 ps at SS, hold +16.6 ps at SS and +0.8 ps at FF; shift setup +793.3 ps, hold +19.6 ps at SS and +0.8 ps at FF. It has not run on B1, whose top was not built.
+* Geometry's spares are counted for 3% at placement (the changed RTL left 1.97% at the end), and its repair stage routes every signal net again, to 30 iterations. The top routes at 12 threads, and its swap stage names the ready AO21s of the new netlist.
 
 What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R44: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17), B1's swap stage (D19), B1's clock-pin slew (D20), the hold on lane 3's registered ready (D21) and B1's top record (run R45). In run R45's clean build the partitions ran the changed repair-stage script and came out the same as run R43's: the same final netlists, DEF and SPEF but for the date line. On A0's final netlists of run R44 every own check passes: flat timing (func setup +22.8 ps at SS, hold +1.9 ps at FF; shift setup +868.4 ps, hold +7.5 ps), the scan shift through all 8 chains, the four-state run, the SLVT share (top 1.8%) and the layout check at every level (the top: 59 of 59 spare squares, 2.44% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. On run R44's GDS the B1 layer check passes both levels (only routing and via layers differ) and its self-test passes, and `make handoff` wrote the 13 views of each revision.
 
 What is open:
 
-* Sign-off of the changed RTL: run R46 (above) has not ended at this commit, so neither revision is signed off, and release 1.0 is not cut.
+* The top's sign-off fails on the constant `cmd_drop` (above). The mend is in the top's RTL, where the slices' drop inputs can be tied to 0 without a broadcast stage; then the top, B1's top, flat timing on B1 and the hand-off must run again, and release 1.0 is not cut.
 * The register port clears its access state in a reset only while `csr_req` is low, so at power-up `csr_req` must be low for at least one `csr_clk` edge while `csr_rst_n` is low (the interface states this).
 * `cmd_drop` is always 0 since geometry sends one command per code, so the slices' logic for dropped keys is never used; a mutant there cannot be caught at the top.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
@@ -42,20 +35,20 @@ Timing, power and drop figures rest on the SRAM macros' typical-only views and a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +135.2 ps, hold +8.2 ps (sign-off); B1 +136.0 ps, +4.5 ps | R44 (the layout of R35) |
-| Core clock, geometry | as above | setup +27.5 ps, hold +1.3 ps (sign-off) | R44 (the layout of R37) |
-| Core clock, top | as above | sign-off: setup +41.5 ps at SS, hold +7.5 ps at FF; B1 +54.0 ps, +2.8 ps at SS | R44, R45 (B1) |
-| Flat timing | the same, across the levels | func: setup +22.8 ps at SS, hold +1.9 ps at FF; shift: setup +868.4 ps, hold +7.5 ps | R44, `scripts/flat_timing` |
-| Tile rate | at most 2,300 cycles a tile | 2,297 cycles | sign-off bench, R44 |
-| Cells | about 120,000 placed in total | 24,025 a slice, 26,485 in geometry, taps included and fill left out (R35); 21,893 in the top (R44) | R35, R44 |
-| Utilization | 53% slice, 52% geometry | slice 51.17%, geometry 50.52% | R37, `check_layout.tcl` |
+| Core clock, slice | 1.0 GHz at SS and FF with 5% OCV, extracted | setup +135.2 ps, hold +8.2 ps (sign-off); B1 +136.0 ps, +4.5 ps | R46 (the layout of R35) |
+| Core clock, geometry | as above | setup +99.4 ps, hold +0.8 ps (sign-off) | R46 |
+| Core clock, top | as above | flow report: setup +43.1 ps at SS, hold +12.8 ps at FF; sign-off fails on 4 unconstrained endpoints; B1 not built | R46 |
+| Flat timing | the same, across the levels, hold at SS and FF | A0 func: setup +22.3 ps at SS, hold +16.6 ps at SS, +0.8 ps at FF; shift: setup +793.3 ps, hold +19.6 / +0.8 ps; B1 not run | R46, `scripts/flat_timing` |
+| Tile rate | at most 2,300 cycles a tile | 2,297 cycles, with the tile of 300 duplicates at 2,121 | sign-off bench, R46 |
+| Cells | about 120,000 placed in total | 24,025 a slice, 25,698 in geometry, 21,764 in the top, taps included and fill left out | R46 |
+| Utilization | 53% slice, 52% geometry | slice 51.17%, geometry 49.32% | R46, `check_layout.tcl` |
 | Outline | about 5:1, channels at most 12 um, top within 85,500 um² | 655.8 x 130.1 um (85,343 um², 5.04:1), strips 11.88 um, channels 2.0 um | R44, `check_layout.tcl` |
-| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.23%, 22 of 22; geometry 2.48%, 35 of 35; top 2.44%, 59 of 59 | R44, `check_layout.tcl` |
-| Routing | no marker | 0 at every level, B1's slice and top included | R43, R44 |
+| Spares | 2 to 3%, six gates and a scan flop in every 25 um square | slice 2.23%, 22 of 22; geometry 2.61%, 35 of 35; top 2.44% in the flow report | R46 |
+| Routing | no marker | 0 at every level of A0 | R46 |
 | Bench | every run passes | 15 of 15 items at geometry and the slice; 16 of 16 at the top | R44 |
 | Coverage | 90% of lines and branches | at least 99.5% at every level | R37 |
-| Power | | slice 24.1 mW, geometry 59.0 mW, top 163.5 mW in all (estimates) | R44 |
-| IR drop | 1.0% at the top, 2.0% in a partition | top 0.83% VDD, 0.74% VSS; geometry 0.58% | R44, R37 (sign-off) |
+| Power | | slice 24.2 mW, geometry 58.7 mW (R46); top 163.5 mW in all on the previous RTL (R44); estimates | R46, R44 |
+| IR drop | 1.0% at the top, 2.0% in a partition | geometry 0.51% (R46); top 0.83% VDD, 0.74% VSS on the previous RTL (R44) | R46, R44 (sign-off) |
 | B1 bench | every A0 run with B1's expectations, and the directed cases | 16 of 16 items | `make b1-test` |
 
 ![opu_geometry routed, run R46, with the level tables hanging from the north edge](runs/opu_geometry_route.png)
