@@ -252,7 +252,9 @@ module opu_top
     .cmd_index          (cmd_index),
     .cmd_buffer         (cmd_buffer),
     .cmd_run_end        (cmd_run_end),
-    .cmd_drop           (cmd_drop),
+    // Geometry ties its drop flag to 0, so the slices get the constant here and no broadcast register
+    // waits on a pin that no clock launches
+    .cmd_drop           (1'b0),
     .cmd_tile_end       (cmd_tile_end),
     .cmd_mean           (cmd_mean),
     .fill_valid         (key_valid),

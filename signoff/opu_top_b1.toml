@@ -115,11 +115,6 @@ reason = "read data held in the core domain until the synchronized acknowledge l
 
 [[crossing]]
 scheme = "other"
-from = ["u_geometry.cmd_drop"]
-reason = "geometry ties its command drop flag to 0, since every command carries a kept key, so no clock launches it and it never changes"
-
-[[crossing]]
-scheme = "other"
 from = ["scan_in"]
 to = ["u_geometry.scan_in", "u_slice*.scan_in"]
 reason = "scan chain inputs passed to the partitions' chains; they shift only in shift mode, where the scan clock times them"

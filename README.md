@@ -12,7 +12,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 |---|---|---|
 | `opu_slice` | **SIGNOFF PASS** (28 passed): setup +135.2 ps, hold +8.2 ps, 24,025 cells; the same layout as run R45 | **SIGNOFF PASS** (29 passed): setup +136.0 ps, hold +4.5 ps |
 | `opu_geometry` | **SIGNOFF PASS** (28 passed): setup +99.4 ps at SS, hold +0.8 ps at FF (+19.6 ps at SS), 25,698 cells, IR drop 0.51% | the same layout as A0 |
-| `opu_top` | **SIGNOFF FAIL** on the `constrained` item (pending): 4 unconstrained endpoints, the broadcast registers of geometry's constant `cmd_drop`. Flow: setup +43.1 ps at SS, hold +12.8 ps at FF, 21,764 cells, no router marker | not signed off: B1's top on run R46's A0 top was still routing when the run stopped (pending) |
+| `opu_top` | **SIGNOFF FAIL** on the `constrained` item (pending; the RTL mend is committed, not built): 4 unconstrained endpoints, the broadcast registers of geometry's constant `cmd_drop`. Flow: setup +43.1 ps at SS, hold +12.8 ps at FF, 21,764 cells, no router marker | not signed off: B1's top on run R46's A0 top was still routing when the run stopped (pending) |
 
 What changed since run R45, and what it gained:
 
@@ -25,7 +25,7 @@ What is closed: the partitions at their die goals (C5), geometry's clock-pin sle
 
 What is open:
 
-* The top's sign-off fails on the constant `cmd_drop` (above). The mend is in the top's RTL, where the slices' drop inputs can be tied to 0 without a broadcast stage; then the top, B1's top, flat timing on B1 and the hand-off must run again, and release 1.0 is not cut.
+* The top's sign-off fails on the constant `cmd_drop` (above). The top's RTL now gives the broadcast a constant 0 for the flag instead of geometry's pin (the bench and design items pass on it), but the top has not been built with it. The top, B1's top, flat timing on B1 and the hand-off must run again (`make signoff`), and release 1.0 is not cut.
 * The register port clears its access state in a reset only while `csr_req` is low, so at power-up `csr_req` must be low for at least one `csr_clk` edge while `csr_rst_n` is low (the interface states this).
 * `cmd_drop` is always 0 since geometry sends one command per code, so the slices' logic for dropped keys is never used; a mutant there cannot be caught at the top.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
