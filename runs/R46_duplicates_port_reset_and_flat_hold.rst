@@ -148,8 +148,13 @@ The constant is now a listed crossing in both revisions' configurations. The run
 Geometry's timing view gives ``cmd_drop`` no arc, since the pin is tied, so the top's broadcast registers
 of the drop flag have no launching clock. This is a fault of the mend, not of the tool. It stands in
 ``signoff/pending``. The mend is in the top's RTL, where the slices' drop inputs can be tied to 0 without a
-broadcast stage, and it has not been built. The other items of that run that had reported by the end of
-the session passed, among them slack, corners, electrical, equiv, ir and gatesim.
+broadcast stage, and it has not been built. The run ended with ``SIGNOFF FAIL opu_top (not signed off): 28 passed; failed: constrained, levels``.
+The levels item failed because the top's RTL changed while the run went on (the mend below), and the
+partitions' reports list ``rtl/opu_top.sv`` among their inputs::
+
+    fail opu_slice: build/signoff/opu_slice/report.json says PASS, but changed since: rtl/opu_top.sv
+
+The other items passed, among them slack, corners, electrical, equiv, clocks, drc, lvs, ir and gatesim.
 
 Flat timing on run R46's A0, with the hold at SS added:
 

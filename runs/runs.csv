@@ -86,4 +86,4 @@ R46,opu_geometry,third build: full reroute in the repair stage (FAIL: 3 markers 
 R46,opu_geometry,final flow report: full reroute to 30 iterations; sign-off (FAIL: structure item alone; cmd_drop constant),integrated,99.4,0.0,0.8,0,0,25698,4067.6,49.32,,R46_duplicates_port_reset_and_flat_hold.rst
 R46,opu_geometry,make signoff --record after the allow entry: sign-off (PASS),integrated,99.4,0.0,0.8,0,0,25698,4067.6,49.32,,R46_duplicates_port_reset_and_flat_hold.rst
 R46,opu_top,flow: rebuilt from the changed RTL (final; swap pins found again),integrated,43.1,0.0,12.8,0,0,21764,3482.1,,824,R46_duplicates_port_reset_and_flat_hold.rst
-R46,opu_top,sign-off --record (FAIL: constrained; 4 endpoints from geometry's constant cmd_drop),integrated,43.1,0.0,12.8,0,0,21764,3482.1,,824,R46_duplicates_port_reset_and_flat_hold.rst
+R46,opu_top,sign-off --record (FAIL: constrained on 4 endpoints from the constant cmd_drop; levels after an RTL edit; 28 passed),integrated,43.1,0.0,12.8,0,0,21764,3482.1,,824,R46_duplicates_port_reset_and_flat_hold.rst

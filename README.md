@@ -12,7 +12,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 |---|---|---|
 | `opu_slice` | **SIGNOFF PASS** (28 passed): setup +135.2 ps, hold +8.2 ps, 24,025 cells; the same layout as run R45 | **SIGNOFF PASS** (29 passed): setup +136.0 ps, hold +4.5 ps |
 | `opu_geometry` | **SIGNOFF PASS** (28 passed): setup +99.4 ps at SS, hold +0.8 ps at FF (+19.6 ps at SS), 25,698 cells, IR drop 0.51% | the same layout as A0 |
-| `opu_top` | **SIGNOFF FAIL** on the `constrained` item (pending; the RTL mend is committed, not built): 4 unconstrained endpoints, the broadcast registers of geometry's constant `cmd_drop`. Flow: setup +43.1 ps at SS, hold +12.8 ps at FF, 21,764 cells, no router marker | not signed off: B1's top on run R46's A0 top was still routing when the run stopped (pending) |
+| `opu_top` | **SIGNOFF FAIL** (28 passed; failed: constrained, pending, and levels, since the top's RTL changed during the run; the RTL mend is committed, not built): 4 unconstrained endpoints, the broadcast registers of geometry's constant `cmd_drop`. Flow: setup +43.1 ps at SS, hold +12.8 ps at FF, 21,764 cells, no router marker | not signed off: B1's top on run R46's A0 top was still routing when the run stopped (pending) |
 
 What changed since run R45, and what it gained:
 
