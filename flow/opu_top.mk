@@ -182,7 +182,7 @@ REPORT_IMAGE_WIDTH = 1200
 # data registers 16.5 ps short of setup. The pins are the outputs of lanes 1, 0 and 3's AO21s, named by
 # synthesis, so they must be found again whenever the top's RTL changes (the AO21 with m_feat_tready on B
 # whose loads reach the lane's m_feat_tdata registers)
-FINAL_VT_SWAP_THROUGH = _18581_/Y _17695_/Y _18076_/Y
+FINAL_VT_SWAP_THROUGH = _18581_/Y _17696_/Y _18076_/Y
 FINAL_VT_SWAP_SLACK_PS = 45
 FINAL_VT_SWAP_FROM = s_vox_tvalid s_vox_tdata s_vox_tlast
 FINAL_VT_SWAP_FROM_SLACK_PS = 45
