@@ -163,6 +163,17 @@ The first change lands in every slice and the second in the top, so ``opu_slice.
 Open items
 ----------
 
-The block is not released. Every level of both revisions passes sign-off with ``--release``: A0's levels and B1's slice in run R44, B1's top in run R45, after a sign-off run with ``--record`` wrote its figures. The project's own checks pass on A0's final netlists (run R44). B1's top has setup +54.0 ps and hold +2.8 ps at SS, and clock-pin slew at most 52.8 ps at TT. The figures come from one build folder whose top was restarted at its clock tree stage (run R43) and its repair stage (run R44), not from one ``make signoff`` from a clean checkout. In the clean build of run R45, which is still running, the partitions came out the same as run R43's. Until the clean build has run to the end, the views that ``make handoff`` writes come from the best routed databases so far and can change. The README's Status section lists every open item with its figure and the run that measured it, and ``signoff/pending`` holds each miss. Check both before you rely on a figure from these views.
+The block is not released: release 1.0 is not cut. Every level of both revisions passes sign-off in run R47, the top and B1's top built from synthesis and the partitions from run R46's build, in ``make signoff`` with ``--record`` (the top's sign-off ran once more with ``--record`` after a pending row under which nothing failed was removed); ``signoff/pending`` holds no row. The project's own checks pass on A0's final databases and netlists, and flat timing passes on B1's too. The README's Status section lists every open item with its figure and the run that measured it. Check it before you rely on a figure from these views.
 
-No open item changes the interface. The tightest port paths are on ``m_feat_tready``: in run R44 sign-off's worst hold at the top is +7.5 ps at FF, into ``m_feat_tuser[0]_reg``, and flat timing gives func setup +22.8 ps at SS and hold +1.9 ps at FF, with port budgets counted from the mean arrival of every register of the flat netlist, partitions' included. Sign-off's worst setup at the top is +41.5 ps at SS in A0. Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.
+No open item changes the interface. The tightest port paths are on ``m_feat_tready``: sign-off's worst setup at the top is +38.9 ps at SS in A0, into ``m_feat_tuser[0]_reg``, and +45.3 ps in B1, into ``m_feat_tvalid_reg``. Its worst hold is inside the top's input lanes, +8.1 ps at FF in A0 and +9.7 ps in B1 (+29.4 ps and +26.0 ps at SS). Flat timing, with port budgets counted from the mean arrival of every register of the flat netlist, partitions' included, gives:
+
+========  ========  ===========  ===========  ===========
+Revision  Mode      Setup at SS  Hold at SS   Hold at FF
+========  ========  ===========  ===========  ===========
+A0        func      +21.7 ps     +16.6 ps     +0.8 ps
+A0        shift     +795.4 ps    +19.6 ps     +0.8 ps
+B1        func      +28.4 ps     +14.9 ps     +0.8 ps
+B1        shift     +793.7 ps    +19.6 ps     +0.8 ps
+========  ========  ===========  ===========  ===========
+
+Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.

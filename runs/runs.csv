@@ -87,3 +87,10 @@ R46,opu_geometry,final flow report: full reroute to 30 iterations; sign-off (FAI
 R46,opu_geometry,make signoff --record after the allow entry: sign-off (PASS),integrated,99.4,0.0,0.8,0,0,25698,4067.6,49.32,,R46_duplicates_port_reset_and_flat_hold.rst
 R46,opu_top,flow: rebuilt from the changed RTL (final; swap pins found again),integrated,43.1,0.0,12.8,0,0,21764,3482.1,,824,R46_duplicates_port_reset_and_flat_hold.rst
 R46,opu_top,sign-off --record (FAIL: constrained on 4 endpoints from the constant cmd_drop; levels after an RTL edit; 28 passed),integrated,43.1,0.0,12.8,0,0,21764,3482.1,,824,R46_duplicates_port_reset_and_flat_hold.rst
+R47,opu_slice,make signoff --record: sign-off of run R46's layout (PASS),integrated,135.2,0.0,8.2,0,0,,,,,R47_top_with_constant_drop_flag.rst
+R47,opu_geometry,make signoff --record: sign-off of run R46's layout (PASS),integrated,99.4,0.0,0.8,0,0,,,,,R47_top_with_constant_drop_flag.rst
+R47,opu_slice_b1,make signoff --record: B1 change on R46's slice; sign-off (PASS),integrated,136.0,0.0,4.5,0,0,,,,,R47_top_with_constant_drop_flag.rst
+R47,opu_top,flow: rebuilt with the broadcast's constant drop flag (final),integrated,50.3,0.0,8.1,0,0,21685,3471.4,,460,R47_top_with_constant_drop_flag.rst
+R47,opu_top,make signoff --record: sign-off (FAIL: constrained on its pending row alone; 29 passed),integrated,38.9,0.0,8.1,0,0,21685,3471.4,,460,R47_top_with_constant_drop_flag.rst
+R47,opu_top,sign-off --record after the pending rows were removed (PASS),integrated,38.9,0.0,8.1,0,0,21685,3471.4,,460,R47_top_with_constant_drop_flag.rst
+R47,opu_top_b1,make signoff --record: B1 change on R47's top; sign-off (PASS),integrated,45.3,0.0,9.7,0,0,21685,3471.4,,,R47_top_with_constant_drop_flag.rst
