@@ -90,3 +90,25 @@ chains, and the layout check at every level (the top: outline 5.04:1, channels 2
 59 of 59 spare squares; the slice 51.17% and geometry 49.32% utilization). Each own check's self-test found
 its planted fault. The B1 layer check passed both levels (only routing and via layers differ) and its
 self-test passed. ``make handoff`` wrote the views of both revisions (13 views and a manifest each).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran at commit 2906f87 on the same build folder. No stage was built
+again. Every sign-off run passed with the release bars, and each record item found the run's figures within
+2% of ``runs/signoff.csv``:
+
+=============  =========================================================
+Level          ``--release`` sign-off
+=============  =========================================================
+opu_slice      SIGNOFF PASS, 29 passed
+opu_geometry   SIGNOFF PASS, 29 passed
+opu_slice_b1   SIGNOFF PASS, 30 passed
+opu_top        SIGNOFF PASS, 31 passed (faults item included)
+opu_top_b1     SIGNOFF PASS, 31 passed
+=============  =========================================================
+
+The own checks with their self-tests, flat timing on B1, the B1 layer check and the hand-off passed again,
+and the run ended without a failed target. It took 1 hour 7 minutes, the top's DRC (35 minutes) and
+mutants (31 minutes) the longest items. Not run: a build of every level from an empty folder on these
+sources, since the partitions are run R46's builds.

@@ -94,3 +94,8 @@ R47,opu_top,flow: rebuilt with the broadcast's constant drop flag (final),integr
 R47,opu_top,make signoff --record: sign-off (FAIL: constrained on its pending row alone; 29 passed),integrated,38.9,0.0,8.1,0,0,21685,3471.4,,460,R47_top_with_constant_drop_flag.rst
 R47,opu_top,sign-off --record after the pending rows were removed (PASS),integrated,38.9,0.0,8.1,0,0,21685,3471.4,,460,R47_top_with_constant_drop_flag.rst
 R47,opu_top_b1,make signoff --record: B1 change on R47's top; sign-off (PASS),integrated,45.3,0.0,9.7,0,0,21685,3471.4,,,R47_top_with_constant_drop_flag.rst
+R47,opu_slice,make signoff --release: sign-off (PASS),integrated,135.2,0.0,8.2,0,0,,,,,R47_top_with_constant_drop_flag.rst
+R47,opu_geometry,make signoff --release: sign-off (PASS),integrated,99.4,0.0,0.8,0,0,,,,,R47_top_with_constant_drop_flag.rst
+R47,opu_slice_b1,make signoff --release: sign-off (PASS),integrated,136.0,0.0,4.5,0,0,,,,,R47_top_with_constant_drop_flag.rst
+R47,opu_top,make signoff --release: sign-off (PASS),integrated,38.9,0.0,8.1,0,0,21685,3471.4,,460,R47_top_with_constant_drop_flag.rst
+R47,opu_top_b1,make signoff --release: sign-off (PASS),integrated,45.3,0.0,9.7,0,0,21685,3471.4,,,R47_top_with_constant_drop_flag.rst

@@ -6,7 +6,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-**Every level of A0 and B1 is signed off (SIGNOFF PASS), and every own check passes,** on run R47 (`runs/R47_top_with_constant_drop_flag.rst`, commits dfe3e66 and fbcc739). Release 1.0 is not cut (below). Run R47 built the top again with the broadcast's constant drop flag and B1's top from it; the slice, B1's slice and geometry are run R46's layouts (`runs/R46_duplicates_port_reset_and_flat_hold.rst`), signed off again in run R47. The figures below are run R47's sign-off unless another run is named.
+**Every level of A0 and B1 is signed off (SIGNOFF PASS), and every own check passes,** on run R47 (`runs/R47_top_with_constant_drop_flag.rst`, commits dfe3e66 and fbcc739). The release run, `make signoff SIGNOFF_FLAGS=--release` at commit 2906f87 on the same build, gave SIGNOFF PASS at every level with the release bars (record and faults included), and its own checks, B1 layer check and hand-off passed; release 1.0 is tagged `v1.0`. Run R47 built the top again with the broadcast's constant drop flag and B1's top from it; the slice, B1's slice and geometry are run R46's layouts (`runs/R46_duplicates_port_reset_and_flat_hold.rst`), signed off again in run R47. The figures below are run R47's sign-off unless another run is named.
 
 | Level | A0 | B1 |
 |---|---|---|
@@ -26,7 +26,7 @@ What is closed: the partitions at their die goals (C5), geometry's clock-pin sle
 
 What is open:
 
-* Release 1.0 is not cut: `make signoff SIGNOFF_FLAGS=--release` on run R47's build has not finished.
+* Run R47 reused run R46's builds of the slice and geometry, whose stage stamps matched, so no single `make signoff` has yet built every level from an empty build folder on the released sources. Run R46 built the partitions from an empty folder on the same sources.
 * The register port clears its access state in a reset only while `csr_req` is low, so at power-up `csr_req` must be low for at least one `csr_clk` edge while `csr_rst_n` is low (the interface states this).
 * `cmd_drop` is always 0 since geometry sends one command per code, so the slices' logic for dropped keys is never used; a mutant there cannot be caught at the top.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
@@ -79,7 +79,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It took 19.5 minutes on 15 cores, beside sign-off runs, from a clean clone with an empty HOME (commit fb166a7), 26.6 minutes at lowered priority beside two sign-off runs and a full build (commit 1730c6c), and 23.8 minutes from a clean clone with an empty HOME beside a full build at the lowest priority (commit 6152af5).
+It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It took 12.1 minutes on 15 cores from a clean clone with an empty HOME, beside the release sign-off runs (commit 2906f87), 19.5 minutes on 15 cores, beside sign-off runs, from a clean clone with an empty HOME (commit fb166a7), 26.6 minutes at lowered priority beside two sign-off runs and a full build (commit 1730c6c), and 23.8 minutes from a clean clone with an empty HOME beside a full build at the lowest priority (commit 6152af5).
 
 To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_geometry`, `opu_top`), or `make place-all`; `make final LEVEL=...` goes on to the GDS. Between detailed route and fill, a repair stage extracts the routed wires in a session of its own and, where a level misses its setup or hold margin or a slew limit, repairs the paths; a partition then routes only the nets that the repair changed, among its own wires, and the top routes every signal net again (`ROUTE_ECO_REROUTE`). Before its repair, the stage at the top splits every net with more than 8 loads on a setup path under 60 ps, by position, behind one buffer per group (`flow/split_loads.tcl`, `ROUTE_ECO_SPLIT_*`), since flat timing counts the ports' budgets from a later reference than the top's own timing (finding D17). A level that meets its margins passes through unchanged. A level may name pins and inputs whose setup paths get faster threshold-voltage flavours on the filled database (`FINAL_VT_SWAP_THROUGH`, `FINAL_VT_SWAP_FROM`): the swap stage finds the list on the level's own routed wires (`flow/vt_swap_list.tcl`, written to `build/LEVEL/5_4_swap.list`) and applies it; each swap keeps the cell's size and pins, so no wire moves. B1's route stage keeps A0's clock wires and routes every signal net again (`ECO_ROUTE_KEEP_WIRES`).
 
