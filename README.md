@@ -26,7 +26,7 @@ What is closed: the partitions at their die goals (C5), geometry's clock-pin sle
 
 What is open:
 
-* Run R47 reused run R46's builds of the slice and geometry, whose stage stamps matched, so no single `make signoff` has yet built every level from an empty build folder on the released sources. Run R46 built the partitions from an empty folder on the same sources.
+* Run R47 reused run R46's builds of the slice and geometry, whose stage stamps matched, so no single `make signoff` has yet built every level from an empty build folder on the released sources. Run R46 built the partitions in a new build folder from the same sources, geometry's last build there restarting at its repair stage after that stage's settings changed.
 * The register port clears its access state in a reset only while `csr_req` is low, so at power-up `csr_req` must be low for at least one `csr_clk` edge while `csr_rst_n` is low (the interface states this).
 * `cmd_drop` is always 0 since geometry sends one command per code, so the slices' logic for dropped keys is never used; a mutant there cannot be caught at the top.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
