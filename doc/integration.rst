@@ -3,7 +3,7 @@ Uzhhorod-OPU integration notes
 
 Uzhhorod-OPU is a hard block of 655.8 x 130.1 um (85,343 um²) in ASAP7, clocked at 1.0 GHz. It sits between the voxelizer to the south and the NPU bridge to the north, takes voxel tiles on its south edge and returns pooled parents and level tables on its north edge. Its register port, clocks, resets and scan ports lie on the west edge. These notes give what you need to place, connect and time the block in the SoC. What each port and register does is specified in the Uzhhorod-OPU interface, and how the block is built in the Uzhhorod-OPU specification.
 
-The block is not signed off yet. Read the Open items section before you take any view into a sign-off of your own.
+Every level of both revisions is signed off, and release 1.0 passed the release bars. The Open items section lists what is still open.
 
 Views
 -----

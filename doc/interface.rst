@@ -30,7 +30,7 @@ The core minimum covers the two-flop synchronizer, three registered distribution
 
 **Core reset alone.** From the fourth rising edge of ``clk`` after ``rst_n`` falls, ``s_vox_tready``, ``m_feat_tvalid`` and ``m_geo_tvalid`` are low, and they stay low while ``rst_n`` is low. Tiles in flight are discarded without a ``tlast``. All registers return to their reset values. After ``rst_n`` rises, ``s_vox_tready`` rises within 16 ``clk`` cycles, and the first voxel presented starts a new tile with arrival index 0. A register request that is pending or raised during a core reset waits and is performed after the reset. ``csr_ack`` then rises no later than 6 ``csr_clk`` cycles after ``rst_n`` rises or after ``csr_req`` rises, whichever is later. If the core is reset while the register port is waiting for the end of an acknowledged access, the core can perform that same access once more after the reset; because every write is idempotent and no read has a side effect, the registers end in the same state.
 
-**Register port reset alone.** From the first ``csr_clk`` edge after ``csr_rst_n`` falls until it rises, ``csr_ack`` is low and ``csr_req`` is ignored. An access in flight when ``csr_rst_n`` falls may or may not be performed, exactly once at most. A requester that is not reset with the port may keep ``csr_req`` high across the reset. ``csr_ack`` then rises after ``csr_rst_n`` rises, the access is still performed at most once, and a read returns the register's value. At power-up, ``csr_req`` must be low for at least one ``csr_clk`` edge while ``csr_rst_n`` is low, because the port clears its access state only then. The stream ports and the core registers are not affected. After ``csr_rst_n`` rises, the next request is performed normally.
+**Register port reset alone.** From the first ``csr_clk`` edge after ``csr_rst_n`` falls until it rises, ``csr_ack`` is low, and ``csr_req`` starts no access. An access in flight when ``csr_rst_n`` falls may or may not be performed, exactly once at most. A requester that is not reset with the port may keep ``csr_req`` high across the reset. ``csr_ack`` then rises after ``csr_rst_n`` rises, the access is still performed at most once, and a read returns the register's value. A requester that is reset with the port must drive ``csr_req`` low for at least one ``csr_clk`` edge while ``csr_rst_n`` is low, at power-up and at every later reset, because the port clears its access state only then. The stream ports and the core registers are not affected. After ``csr_rst_n`` rises, the next request is performed normally.
 
 **Both resets together.** The outcome is that of the core reset and the register port reset, each as above.
 

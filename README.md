@@ -14,20 +14,11 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 | `opu_geometry` | **SIGNOFF PASS** (28 passed): setup +99.4 ps at SS, hold +0.8 ps at FF (+19.6 ps at SS), 25,698 cells, IR drop 0.51% (layout of run R46) | the same layout as A0 |
 | `opu_top` | **SIGNOFF PASS** (30 passed): setup +38.9 ps at SS, hold +8.1 ps at FF (+29.4 ps at SS), 21,685 cells, IR drop 0.83%, no router marker | **SIGNOFF PASS** (30 passed): setup +45.3 ps at SS, hold +9.7 ps at FF (+26.0 ps at SS) |
 
-What changed since run R45, and what it gained:
-
-* Geometry sends one command per distinct code, so duplicate codes take no command queue entry. A legal tile of 699 parents whose last 300 keys repeat one code took 2,324 cycles a tile. The sustained workload now contains it and measures 2,297 cycles for its worst tile, and 2,121 after the copies.
-* The register port performs an access whose `csr_req` stays high through a register port reset at most once. In B1 a held clearing write to STATUS was performed twice.
-* Flat timing times hold at SS as well as at FF, and `make signoff` runs it on B1's slice and top too. It passes on both revisions of run R47: A0 func setup +21.7 ps at SS, hold +16.6 ps at SS and +0.8 ps at FF, shift setup +795.4 ps, hold +19.6 ps and +0.8 ps; B1 func setup +28.4 ps, hold +14.9 ps and +0.8 ps, shift setup +793.7 ps, hold +19.6 ps and +0.8 ps.
-* Geometry ties its `cmd_drop` to 0, and the top gives the slices' drop flag a constant 0, so no broadcast register of the flag is left without a launching clock (run R46's top failed sign-off on four such endpoints).
-* Geometry's spares are counted for 3% at placement (the changed RTL left 1.97% at the end), and its repair stage routes every signal net again, to 30 iterations. The top routes at 12 threads, and its swap stage names the ready AO21s of the new netlist.
-
 What is closed: the partitions at their die goals (C5), geometry's clock-pin slew (C4) and its routed timing, the top's second floorplan with no overflow (C1), its clock trunk (C2), the strip-by-strip scan stitching (C3), the restored internal assertions (C6), and from the reviews of the second full pass and of runs R37 to R44: the power via stacks off the partitions' pin edges (D1), the GDS merge (D2, D9; LVS passes at the top), the M6 pairs over the partitions' middle row (D3), the bounded leaf clusters (D4), the routed-wire repair among a partition's own wires (D5), the thread count of a nested make (D6), B1's route, which keeps A0's clock wires and routes every signal net again (D7), the spare flops' clock slew (D10), the top's hold on `m_feat_tready` (D11), the M4 pads of the strips' via stacks (D12), the voxel inputs' paths into lane 1 (D13), the pinned thread counts (D14), B1's fill (D15), the ready input's paths into lane 0 (D17), B1's swap stage (D19), B1's clock-pin slew (D20), the hold on lane 3's registered ready (D21) and B1's top record (run R45). In run R45's clean build the partitions ran the changed repair-stage script and came out the same as run R43's: the same final netlists, DEF and SPEF but for the date line. On A0's final databases and netlists of run R47 every own check passes: flat timing (above), the scan shift through all 8 chains, the four-state run, the SLVT share (slice 3.2%, geometry 5.5%, top 1.5%) and the layout check at every level (the top: 59 of 59 spare squares, 2.45% spares, outline 5.04:1, channels 2.0 um), and each own check's self-test found its planted fault. On run R47's GDS the B1 layer check passes both levels (only routing and via layers differ) and its self-test passes, and `make handoff` wrote the 13 views of each revision.
 
 What is open:
 
 * Run R47 reused run R46's builds of the slice and geometry, whose stage stamps matched, so no single `make signoff` has yet built every level from an empty build folder on the released sources. Run R46 built the partitions in a new build folder from the same sources, geometry's last build there restarting at its repair stage after that stage's settings changed.
-* The register port clears its access state in a reset only while `csr_req` is low, so at power-up `csr_req` must be low for at least one `csr_clk` edge while `csr_rst_n` is low (the interface states this).
 * `cmd_drop` is always 0 since geometry sends one command per code, so the slices' logic for dropped keys is never used; a mutant there cannot be caught at the top.
 * The top's clock tree stage does not repeat byte for byte (D16): mirroring breaks ties differently from run to run, so each rebuilt top differs slightly (run R41's clock skew 79.4 ps, run R39's 60.4 ps); sign-off's record item holds the figures within 2% of the recorded ones.
 * The hold mending after the clock tree and global route repairs reads its margin in the wrong time unit and mends only pins below about 0 ps (D18, low); the routed repair and sign-off judge hold on the extracted wires.
