@@ -163,17 +163,17 @@ The first change lands in every slice and the second in the top, so ``opu_slice.
 Open items
 ----------
 
-Release 1.0 passed sign-off's release bars at every level of both revisions (run R47). Every level of both revisions passes sign-off in run R47, the top and B1's top built from synthesis and the partitions from run R46's build, in ``make signoff`` with ``--record`` (the top's sign-off ran once more with ``--record`` after a pending row under which nothing failed was removed); ``signoff/pending`` holds no row. The project's own checks pass on A0's final databases and netlists, and flat timing passes on B1's too. The README's Status section lists every open item with its figure and the run that measured it. Check it before you rely on a figure from these views.
+Every level of both revisions passes sign-off in run R48, which built them all from RTL in an empty build folder with one ``make signoff``; ``signoff/pending`` holds no row. Release 1.0 passed sign-off's release bars at every level of both revisions on run R47's build. The project's own checks pass on A0's final databases and netlists, and flat timing passes on B1's too. The README's Status section lists every open item with its figure and the run that measured it. Check it before you rely on a figure from these views.
 
-No open item changes the interface. The tightest port paths are on ``m_feat_tready``: sign-off's worst setup at the top is +38.9 ps at SS in A0, into ``m_feat_tuser[0]_reg``, and +45.3 ps in B1, into ``m_feat_tvalid_reg``. Its worst hold is inside the top's input lanes, +8.1 ps at FF in A0 and +9.7 ps in B1 (+29.4 ps and +26.0 ps at SS). Flat timing, with port budgets counted from the mean arrival of every register of the flat netlist, partitions' included, gives:
+No open item changes the interface. The tightest port paths are on ``m_feat_tready``: sign-off's worst setup at the top is +39.9 ps at SS in A0, into ``m_feat_tuser[0]_reg``, and +29.3 ps in B1, into ``m_feat_tdata[249]_reg``. Its worst hold is inside the top's input lanes and output merge, +8.8 ps at FF in A0 and +10.2 ps in B1 (+28.2 ps and +27.4 ps at SS). Flat timing, with port budgets counted from the mean arrival of every register of the flat netlist, partitions' included, gives (run R48):
 
 ========  ========  ===========  ===========  ===========
 Revision  Mode      Setup at SS  Hold at SS   Hold at FF
 ========  ========  ===========  ===========  ===========
-A0        func      +21.7 ps     +16.6 ps     +0.8 ps
-A0        shift     +795.4 ps    +19.6 ps     +0.8 ps
-B1        func      +28.4 ps     +14.9 ps     +0.8 ps
-B1        shift     +793.7 ps    +19.6 ps     +0.8 ps
+A0        func      +25.8 ps     +16.6 ps     +0.8 ps
+A0        shift     +794.2 ps    +19.6 ps     +0.8 ps
+B1        func      +12.7 ps     +14.9 ps     +0.8 ps
+B1        shift     +795.1 ps    +19.6 ps     +0.8 ps
 ========  ========  ===========  ===========  ===========
 
 Timing, power and IR drop rest on the SRAM macros' typical-only views and are estimates.

@@ -99,3 +99,9 @@ R47,opu_geometry,make signoff --release: sign-off (PASS),integrated,99.4,0.0,0.8
 R47,opu_slice_b1,make signoff --release: sign-off (PASS),integrated,136.0,0.0,4.5,0,0,,,,,R47_top_with_constant_drop_flag.rst
 R47,opu_top,make signoff --release: sign-off (PASS),integrated,38.9,0.0,8.1,0,0,21685,3471.4,,460,R47_top_with_constant_drop_flag.rst
 R47,opu_top_b1,make signoff --release: sign-off (PASS),integrated,45.3,0.0,9.7,0,0,21685,3471.4,,,R47_top_with_constant_drop_flag.rst
+R48,opu_slice,make signoff --record from an empty build folder: built from RTL (the same netlist and DEF as R46); sign-off (PASS),integrated,135.2,0.0,8.2,0,0,24025,3493.9,51.17,770,R48_build_from_empty_folder.rst
+R48,opu_geometry,make signoff --record from an empty build folder: built from RTL (the same netlist and DEF as R46); sign-off (PASS),integrated,99.4,0.0,0.8,0,0,25698,4067.6,49.32,,R48_build_from_empty_folder.rst
+R48,opu_slice_b1,make signoff --record from an empty build folder: B1 change on R48's slice; sign-off (PASS),integrated,136.0,0.0,4.5,0,0,,,,,R48_build_from_empty_folder.rst
+R48,opu_top,flow: built from RTL in an empty build folder (final),integrated,50.7,0.0,8.8,0,0,21664,3469.9,,387,R48_build_from_empty_folder.rst
+R48,opu_top,make signoff --record from an empty build folder: sign-off (PASS),integrated,39.9,0.0,8.8,0,0,21664,3469.9,,387,R48_build_from_empty_folder.rst
+R48,opu_top_b1,make signoff --record from an empty build folder: B1 change on R48's top; sign-off (PASS),integrated,29.3,0.0,10.2,0,0,21664,3469.9,,,R48_build_from_empty_folder.rst

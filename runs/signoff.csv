@@ -39,30 +39,30 @@ opu_slice_b1,synth_cells,20632
 opu_slice_b1,timed_endpoints,16336
 opu_slice_b1,wire_length_um,135522
 opu_top,bench_tile_cycles,2297
-opu_top,cell_area_um2,3409.42
+opu_top,cell_area_um2,3407.89
 opu_top,core_area_um2,84932.6
 opu_top,die_area_um2,85342.7
 opu_top,excepted_endpoints,458
 opu_top,exceptions,18
-opu_top,hold_slack_ns,0.008094
+opu_top,hold_slack_ns,0.008779
 opu_top,max_delays_ns,1
 opu_top,period_ns,1
-opu_top,power_mw,163.565
-opu_top,setup_slack_ns,0.038918
+opu_top,power_mw,163.564
+opu_top,setup_slack_ns,0.039903
 opu_top,synth_cells,13878
 opu_top,timed_endpoints,23846
-opu_top,wire_length_um,141951
+opu_top,wire_length_um,141858
 opu_top_b1,bench_tile_cycles,2297
-opu_top_b1,cell_area_um2,3409.42
+opu_top_b1,cell_area_um2,3407.89
 opu_top_b1,core_area_um2,84932.6
 opu_top_b1,die_area_um2,85342.7
 opu_top_b1,excepted_endpoints,462
 opu_top_b1,exceptions,18
-opu_top_b1,hold_slack_ns,0.009698
+opu_top_b1,hold_slack_ns,0.010154
 opu_top_b1,max_delays_ns,1
 opu_top_b1,period_ns,1
-opu_top_b1,power_mw,163.532
-opu_top_b1,setup_slack_ns,0.045342
+opu_top_b1,power_mw,163.535
+opu_top_b1,setup_slack_ns,0.029325
 opu_top_b1,synth_cells,13890
 opu_top_b1,timed_endpoints,23848
-opu_top_b1,wire_length_um,139791
+opu_top_b1,wire_length_um,139775
