@@ -69,7 +69,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It took 12.1 minutes on 15 cores from a clean clone with an empty HOME, beside the release sign-off runs (commit 2906f87), 19.5 minutes on 15 cores, beside sign-off runs, from a clean clone with an empty HOME (commit fb166a7), 26.6 minutes at lowered priority beside two sign-off runs and a full build (commit 1730c6c), and 23.8 minutes from a clean clone with an empty HOME beside a full build at the lowest priority (commit 6152af5).
+It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice through global placement with the flow checks and the floorplan check (which must also fail on a database with planted faults), and `signoff run --early` at every level. It took 15.5 minutes on 15 cores from a clean clone with an empty HOME, beside a release sign-off run (commit 0d01974).
 
 To build a level through placement, use `make place LEVEL=opu_slice` (or `opu_geometry`, `opu_top`), or `make place-all`; `make final LEVEL=...` goes on to the GDS. Between detailed route and fill, a repair stage extracts the routed wires in a session of its own and, where a level misses its setup or hold margin or a slew limit, repairs the paths; a partition then routes only the nets that the repair changed, among its own wires, and the top routes every signal net again (`ROUTE_ECO_REROUTE`). Before its repair, the stage at the top splits every net with more than 8 loads on a setup path under 60 ps, by position, behind one buffer per group (`flow/split_loads.tcl`, `ROUTE_ECO_SPLIT_*`), since flat timing counts the ports' budgets from a later reference than the top's own timing (finding D17). A level that meets its margins passes through unchanged. A level may name pins and inputs whose setup paths get faster threshold-voltage flavours on the filled database (`FINAL_VT_SWAP_THROUGH`, `FINAL_VT_SWAP_FROM`): the swap stage finds the list on the level's own routed wires (`flow/vt_swap_list.tcl`, written to `build/LEVEL/5_4_swap.list`) and applies it; each swap keeps the cell's size and pins, so no wire moves. B1's route stage keeps A0's clock wires and routes every signal net again (`ECO_ROUTE_KEEP_WIRES`).
 
