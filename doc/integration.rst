@@ -163,7 +163,7 @@ The first change lands in every slice and the second in the top, so ``opu_slice.
 Open items
 ----------
 
-Every level of both revisions passes sign-off in run R48, which built them all from RTL in an empty build folder with one ``make signoff``; ``signoff/pending`` holds no row. Release 1.0 passed sign-off's release bars at every level of both revisions on run R47's build. The project's own checks pass on A0's final databases and netlists, and flat timing passes on B1's too. The README's Status section lists every open item with its figure and the run that measured it. Check it before you rely on a figure from these views.
+Every level of both revisions passes sign-off in run R48, which built them all from RTL in an empty build folder with one ``make signoff``; ``signoff/pending`` holds no row. Run R48's build passed sign-off's release bars at every level of both revisions, as did release 1.0 on run R47's build. The project's own checks pass on A0's final databases and netlists, and flat timing passes on B1's too. The README's Status section lists every open item with its figure and the run that measured it. Check it before you rely on a figure from these views.
 
 No open item changes the interface. The tightest port paths are on ``m_feat_tready``: sign-off's worst setup at the top is +39.9 ps at SS in A0, into ``m_feat_tuser[0]_reg``, and +29.3 ps in B1, into ``m_feat_tdata[249]_reg``. Its worst hold is inside the top's input lanes and output merge, +8.8 ps at FF in A0 and +10.2 ps in B1 (+28.2 ps and +27.4 ps at SS). Flat timing, with port budgets counted from the mean arrival of every register of the flat netlist, partitions' included, gives (run R48):
 

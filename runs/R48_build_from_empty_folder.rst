@@ -86,4 +86,22 @@ slice 51.17% and geometry 49.32% utilization). Each own check's self-test found 
 layer check passed both levels (only routing and via layers differ) and its self-test passed. ``make
 handoff`` wrote the 13 views and the manifest of each revision.
 
-Not run: a release run (``--release``) on this build.
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran at commit 0d01974 on the same build folder, beside CI. No stage
+was built again. Every sign-off run passed with the release bars, and each record item found the run's
+figures within 2% of ``runs/signoff.csv`` as run R48 recorded it:
+
+=============  =========================================================
+Level          ``--release`` sign-off
+=============  =========================================================
+opu_slice      SIGNOFF PASS, 29 passed
+opu_geometry   SIGNOFF PASS, 29 passed
+opu_slice_b1   SIGNOFF PASS, 30 passed
+opu_top        SIGNOFF PASS, 31 passed (faults item included)
+opu_top_b1     SIGNOFF PASS, 31 passed
+=============  =========================================================
+
+The own checks with their self-tests, flat timing on B1 and the B1 layer check passed again, the hand-off found its views up to date, and the run
+ended without a failed target in 1 hour 29 minutes.

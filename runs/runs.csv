@@ -105,3 +105,8 @@ R48,opu_slice_b1,make signoff --record from an empty build folder: B1 change on 
 R48,opu_top,flow: built from RTL in an empty build folder (final),integrated,50.7,0.0,8.8,0,0,21664,3469.9,,387,R48_build_from_empty_folder.rst
 R48,opu_top,make signoff --record from an empty build folder: sign-off (PASS),integrated,39.9,0.0,8.8,0,0,21664,3469.9,,387,R48_build_from_empty_folder.rst
 R48,opu_top_b1,make signoff --record from an empty build folder: B1 change on R48's top; sign-off (PASS),integrated,29.3,0.0,10.2,0,0,21664,3469.9,,,R48_build_from_empty_folder.rst
+R48,opu_slice,make signoff --release: sign-off (PASS),integrated,135.2,0.0,8.2,0,0,,,,,R48_build_from_empty_folder.rst
+R48,opu_geometry,make signoff --release: sign-off (PASS),integrated,99.4,0.0,0.8,0,0,,,,,R48_build_from_empty_folder.rst
+R48,opu_slice_b1,make signoff --release: sign-off (PASS),integrated,136.0,0.0,4.5,0,0,,,,,R48_build_from_empty_folder.rst
+R48,opu_top,make signoff --release: sign-off (PASS),integrated,39.9,0.0,8.8,0,0,21664,3469.9,,387,R48_build_from_empty_folder.rst
+R48,opu_top_b1,make signoff --release: sign-off (PASS),integrated,29.3,0.0,10.2,0,0,21664,3469.9,,,R48_build_from_empty_folder.rst

@@ -6,7 +6,7 @@ Uzhhorod-OPU is the octree sparse pooling unit of a lidar compression and percep
 
 ## Status
 
-**Every level of A0 and B1 is signed off (SIGNOFF PASS), and every own check passes,** on run R48 (`runs/R48_build_from_empty_folder.rst`): one `make signoff SIGNOFF_FLAGS=--record` at commit c0098fa built every level of both revisions from RTL in an empty build folder, signed them off, ran the own checks, the B1 layer check and the hand-off, and ended without a failed target (3 h 52 min on 15 cores). Release 1.0 is tagged `v1.0` on run R47's build, whose release run (`make signoff SIGNOFF_FLAGS=--release` at commit 2906f87) passed the release bars at every level. The figures below are run R48's sign-off unless another run is named.
+**Every level of A0 and B1 is signed off (SIGNOFF PASS), and every own check passes,** on run R48 (`runs/R48_build_from_empty_folder.rst`): one `make signoff SIGNOFF_FLAGS=--record` at commit c0098fa built every level of both revisions from RTL in an empty build folder, signed them off, ran the own checks, the B1 layer check and the hand-off, and ended without a failed target (3 h 52 min on 15 cores). A release run, `make signoff SIGNOFF_FLAGS=--release` at commit 0d01974 on run R48's build, passed the release bars at every level (record and faults included) and ended without a failed target. Release 1.0 is tagged `v1.0` on run R47's build, whose release run passed likewise. The figures below are run R48's sign-off unless another run is named.
 
 | Level | A0 | B1 |
 |---|---|---|
